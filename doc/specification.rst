@@ -1,0 +1,379 @@
+.. ===========================================================================
+.. specification.rst - Tobago-CTN design specification
+.. ===========================================================================
+
+=============================
+Tobago-CTN design specification
+=============================
+
+1 Design
+========
+
+Tobago-CTN is the search-mode front end of the pulsar and fast-transient
+search chip. It takes detected powers for 16 beams of 512 channels at a
+sample period of 1.0 us, normalizes every channel against its own running
+mean and variance, requantizes the result to 8 bits and turns the beam-major
+stream into per-beam tiles of four time samples for the dedispersion memory
+writer. It is built in ASAP7 for a core clock of 1.125 GHz.
+
+The required rate is 16 x 512 samples per microsecond, or 8.192 Gsample/s.
+The block moves eight samples a cycle, or 9.0 Gsample/s, so one time sample
+of 1,024 input words takes 1,024 of the 1,125 cycles in a microsecond.
+
+The design has two levels. The top level ``tobago_ctn`` holds the input
+register, the fan-out, the packer, the corner-turn memory of eight
+256x256 macros, the tile reader and the AXI4-Lite control. It instantiates
+four copies (``u_slice0`` to ``u_slice3``) of the hardened slice
+``ctn_slice``, each of which holds two normalizer lanes and eight 256x64
+statistics macros. Ports and registers are specified in the interface
+document (Tobago-CTN interface).
+
+2 Levels, clocks and modes
+==========================
+
+The names below are used by the limits, the constraints and the scripts.
+
+===================================  ==========================================
+Item                                 Name
+===================================  ==========================================
+Top level                            ``tobago_ctn``
+Hardened partition                   ``ctn_slice``, ``u_slice0`` to ``u_slice3``
+Core clock                           ``core_clk`` on port ``clk``, 0.8889 ns
+AXI clock                            ``axi_clk`` on port ``axi_aclk``, 1.7778 ns
+Resets                               ``rst_n`` (core), ``axi_aresetn`` (AXI)
+Modes                                ``func``, ``shift``
+Statistics macro                     ``fakeram_256x64`` behind ``sram_256x64``
+Corner-turn macro                    ``fakeram7_256x256`` behind ``sram_256x256``
+Clock gate                           ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``
+Reset synchronizer                   ``reset_sync``, three DFFASRHQN stages
+===================================  ==========================================
+
+Both clocks come edge-aligned from the chip's clock controller, and every
+rising edge of ``axi_clk`` coincides with a rising edge of ``core_clk``. The
+clocks are timed as synchronous, so a path between the domains is timed at
+one core period. The integrator must hold the skew between the ``clk`` and
+``axi_aclk`` ports within 25 ps at every corner. The constraints add this
+allowance to the setup and hold uncertainty of every path between the two
+clocks, in both directions.
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
+``test_mode`` at 1.
+
+The sizes of the design are set in the package ``ctn_pkg``. The slice is
+instantiated without a parameter override. ``LANES`` (lanes per slice) is 2,
+which gives 16 beams. The only other legal value is 1, with 8 beams.
+
+3 Data flow
+===========
+
+3.1 Positions
+-------------
+
+Powers arrive beam-major, eight 16-bit channels to a word. A time sample is
+1,024 words: beam b (0 to 15) in words 64b to 64b + 63, and word w (0 to 63)
+of a beam carries channels 8w to 8w + 7, channel 8w + i in bits 16i + 15 to
+16i of ``det_data``. The first word of a time sample carries ``det_sof``.
+
+Four time samples (t = 0 to 3) form a block. Block n is held in half
+h = n mod 2 of the corner-turn memory.
+
+3.2 Lanes and entries
+---------------------
+
+Lane l of slice s takes channel 8w + 2s + l of every word, so slice s
+receives bits 32s + 31 to 32s of the word. The entry index of a sample is
+e = 64b + w. Each lane owns 1,024 entries, held in four banks of 256 rows,
+with bank e[1:0] and row e[9:2]. Banks 0 to 3 belong to lane 0 and banks 4
+to 7 to lane 1.
+
+3.3 Latency
+-----------
+
+A sample leaves its lane's output register 6 cycles after it is loaded into
+the lane's input register, against a limit of 10 cycles. The statistics of
+the sample are written back 10 cycles after they were read.
+
+4 Lane arithmetic
+=================
+
+The model (model/ctn_model.py) and the RTL agree on every bit of this
+section.
+
+4.1 Statistics entry
+--------------------
+
+Each entry is 64 bits wide, with the fields below.
+
+=========  =====  ==========================================================
+Field      Bits   Format
+=========  =====  ==========================================================
+mean       30:0   unsigned fixed point, 16 integer and 15 fraction bits (M)
+var_man    49:31  variance mantissa (m), 19 bits, hidden leading one
+var_exp    55:50  variance exponent (e), 6 bits
+scale      63:56  scale mantissa (s), 8 bits, no hidden bit
+=========  =====  ==========================================================
+
+For 1 <= e <= 48 the variance is V = (2^19 + m) x 2^(e - 36). An exponent of
+0 stands for a variance of zero, whatever the mantissa. Exponents 49 to 63
+are never produced. A preloaded entry that holds one reads as the largest
+working variance.
+
+4.2 Working forms
+-----------------
+
+The variance is updated in an unsigned 48-bit fixed-point form V_fix with
+16 fraction bits (V_fix = V x 2^16). With F = 2^19 + m:
+
+==============  =============================================================
+Exponent        V_fix
+==============  =============================================================
+e = 0           0
+1 <= e < 20     F >> (20 - e), the dropped bits discarded
+20 <= e <= 48   F << (e - 20)
+e >= 49         2^48 - 1
+==============  =============================================================
+
+The output shift follows from the exponent alone. With e_c = e clamped to
+the range 1 to 48, the shift is sh = floor((e_c - 10) / 2), from -5 to 19.
+
+4.3 Normalization
+-----------------
+
+For a power x (unsigned, 16 bits), EWMA shift k (0 to 15) and clip level C
+(1 to 127), against the stored entry (M, e, m, s):
+
+1. d = x - (M >> 15), a signed 17-bit difference.
+2. P = d x s, a signed 25-bit product.
+3. R = P x 2^(-sh) for sh < 0, R = P for sh = 0, and
+   R = (P + 2^(sh - 1)) >> sh for sh > 0, where >> is an arithmetic shift
+   (rounding half up).
+4. If R > C the code is C, and if R < -C the code is -C. The sample is then
+   clipped. Otherwise the code is R.
+
+The code is an 8-bit two's complement number from -C to C. The stored scale
+is 128 / sqrt(w) for a variance V = 2^(2j) x w (see 4.5), so the code is the
+difference in units of 1/16 of the standard deviation, and a clip level of
+96 clips at six standard deviations. At zero variance the scale is 255 and
+the shift is -5, so every sample that differs from the mean clips, and a
+sample equal to the integer part of the mean gives code 0.
+
+4.4 Statistics update
+---------------------
+
+The mean and the variance are updated from the same sample:
+
+1. delta = (x << 15) - M, signed, and M' = M + (delta >> k).
+2. q = d x d, unsigned, below 2^32.
+3. Delta = (q << 16) - V_fix, signed, and V'_fix = V_fix + (Delta >> k).
+
+Both shifts are arithmetic, so they round toward minus infinity. Each new
+value lies between the old value and the new sample's term, so M' fits in
+31 bits and V'_fix in 48 bits, and neither can go negative.
+
+V'_fix is returned to the floating form by truncation. If V'_fix = 0 then
+e' = 0 and m' = 0. Otherwise, with p the position of its leading one
+(0 to 47), e' = p + 1 and m' holds the 19 bits that follow the leading one,
+filled with zeros where p < 19.
+
+4.5 Scale
+---------
+
+The new scale s' is read from a table of 256 entries indexed by the
+exponent's lowest bit e'[0] and the top seven mantissa bits t = m'[18:12].
+For e' odd the variance is V = 2^(2j) x w with w = 1 + f, and for e' even
+w = (1 + f) / 2, where f is the mantissa fraction. The table takes
+f = (t + 0.5) / 128 and holds
+
+   s' = round(128 / sqrt(w)),
+
+which lies from 91 to 181. For e' = 0 the scale is 255. The table is
+generated by model/rsqrt_table.py, and rtl/rsqrt_table.svh is its output.
+
+4.6 Precision
+-------------
+
+With 15 fraction bits in the mean and 16 in the working variance, no update
+of a stationary channel is lost at any EWMA shift from 0 to 15 for standard
+deviations from 1 to 16,384 counts. The smallest increment of the mean,
+|d| x 2^(15-k) units of 2^-15, is at least one unit whenever d differs from
+zero, and the increment of the variance is at least two units of 2^-16 at a
+standard deviation of 1 and a shift of 15. The model demonstrates tracking at
+shifts 0, 8 and 15 for standard deviations of 1, 40 and 16,384 counts
+(``python3 model/ctn_model.py --tracking``).
+
+5 Statistics banks
+==================
+
+A lane reads the entry of each valid sample from bank e[1:0] in the cycle
+after its input register is loaded and writes it back 10 cycles later. In
+continuous flow the write falls on the bank two above the one being read
+(10 mod 4 = 2), and consecutive samples use consecutive entries, so a bank
+is read at most once in four cycles.
+
+A read always takes its bank. A write that meets a read on its bank is
+moved to the lane's hold register and reaches the bank in the next cycle.
+The read that blocked it was of the bank e[1:0], and the next read of the
+lane is of the next bank, so a held write never waits a second cycle. The
+hold register may be loaded again in the cycle in which it drains. Each bank
+takes its write data from the lane's write register or from its hold
+register, so a lane can write two banks in one cycle. The RTL asserts that a
+held write never waits a second cycle.
+
+An entry returns after 1,024 samples, far beyond the 11-cycle loop, so no
+bypass is provided. Both facts hold only while the entry sequence of a lane
+is unbroken. Before any break in it (after a framing error) the top holds
+the lanes' input valid low for at least 12 cycles, so every write of the old
+sequence has reached its bank.
+
+The statistics access port (section 8) uses the same bank ports. It is open
+only while the run bit is clear and the lanes are idle, so it never meets a
+lane access.
+
+6 Corner turn and tiles
+=======================
+
+6.1 Writing
+-----------
+
+The packer collects the codes of four consecutive words of one beam (words
+4q to 4q + 3, q = 0 to 15) into one 256-bit word of channels 32q to
+32q + 31, channel 32q + c in bits 8c + 7 to 8c. Time sample t of block n is
+written to macro M[h][t] of half h = n mod 2 at row 16b + q. A half
+therefore takes at most one write every four cycles.
+
+6.2 Reading
+-----------
+
+The tile reader reads row 16b + q of the four macros of one half in one
+cycle, selects the half, captures the 1,024 bits into one of two transpose
+registers and sends 16 words from it while the other is loaded. Word j
+(0 to 15) of quad q holds the four samples of channel 32q + 2j in bits 31
+to 0 and those of channel 32q + 2j + 1 in bits 63 to 32, sample t of the
+first in bits 8t + 7 to 8t and of the second in bits 32 + 8t + 7 to 32 + 8t.
+
+A tile is one beam of one block: 16 quads of 16 words, 256 words, with
+``tile_last`` on the last. Tiles leave in beam order, block after block.
+The reader requests quad q + 1 as soon as quad q is captured, so a tile has
+no gap on ``tile_valid`` while ``tile_ready`` is high and the data is there.
+
+6.3 Sharing the macros
+----------------------
+
+The macros are single-port. When a write and a quad read meet on a half in
+one cycle, the write goes first and the read goes out in the next cycle,
+which has no write to that half. The RTL asserts that no macro sees a read
+and a write in one cycle.
+
+6.4 Beam flags
+--------------
+
+Each half and beam has a flag that is set once all four samples of the
+beam have been written and cleared once its last quad has been captured by
+the reader. The reader starts beam b of a half once its flag is set. The
+input holds a word of sample 0 of beam b of half h until the flag of that
+beam is clear, so the writer never overwrites a beam that is still to be
+read. After a core reset every flag is clear.
+
+With ``tile_ready`` high the reader keeps up with the writer, and the input
+never waits. The throughput over whole blocks in steady state is then
+8.0 samples per cycle.
+
+7 Input framing
+===============
+
+7.1 Normal operation
+--------------------
+
+After a core reset the position is block 0, sample 0, beam 0, word 0, and
+the input expects ``det_sof``. Every word that is accepted advances the
+position by one word, and the position after word 1,023 of sample 3 is word
+0 of sample 0 of the next block. Words are accepted only while the run bit
+is set. Clearing it stops the input at a word boundary, and setting it
+again continues at the same position.
+
+7.2 Framing errors
+------------------
+
+A framing error sets STATUS.FRAME_ERR. There are two cases.
+
+* ``det_sof`` on any word but word 0 of beam 0. The time sample in progress
+  is ended: the top writes the zero code into every position of it that has
+  not been received, at most one word every two cycles, and marks its beams
+  written as usual. The ``det_sof`` word is held and becomes word 0 of the
+  next time sample. Tiles therefore never mix samples of two blocks, and no
+  beam is left without its fourth sample.
+* A word without ``det_sof`` where word 0 of beam 0 is expected, which
+  includes the first word after a core reset and a surplus word after a
+  complete time sample. The word is discarded, and so is every further word
+  until one with ``det_sof`` arrives, which becomes word 0. Discarded words
+  are accepted (``det_ready`` high) and reach no lane and no macro.
+
+Zero-code positions of the first case do not pass through the lanes, so
+their statistics are unchanged and they count in no counter. Between the
+last lane word before a framing error and the first one after it, the lanes'
+input valid is low for at least 12 cycles.
+
+8 Control
+=========
+
+The AXI4-Lite slave runs on ``axi_clk``, and the registers, counters and
+statistics bridge run on ``core_clk``. The register map and the outcome of
+each access are given in the interface document.
+
+Statistics entries are reached through a 64 KiB window. Access is accepted
+only with the run bit clear and the datapath idle, and otherwise ends in
+SLVERR with no effect. The SRAM contents are undefined at power-up, so every
+entry must be preloaded before the run bit is first set.
+
+9 Resets
+========
+
+Both resets assert asynchronously into ``reset_sync`` and release
+synchronously. The synchronizer's output then passes two ordinary flops of
+its domain, and every synchronous reset, every ready mask and every clock
+gate enable is driven from the second, so that the assertion is clocked too.
+The core reset reaches the slices through one more register in the top and
+one in the slice. In ``test_mode`` the synchronized resets are replaced by
+their ports.
+
+Every flop other than the synchronizers has a synchronous reset or none,
+because the kit's scan flops have no asynchronous reset. Because a
+synchronous reset needs a clock edge, the reset is ORed into the enable of
+every clock gate whose registers have a reset.
+
+=====================  ==========  ==========================================
+Reset                  Minimum     Clears
+=====================  ==========  ==========================================
+``rst_n``              16 ``clk``  valids, position, beam flags, registers,
+                       cycles      counters, transpose registers, bridge
+``axi_aresetn``        8 ``axi_``  AXI protocol state only
+                       ``aclk``
+                       cycles
+=====================  ==========  ==========================================
+
+Both clocks must run during a reset. A core reset keeps the SRAM contents
+and the AXI domain's state. An AXI reset keeps every core register. The
+outcome of a transfer in flight at either reset is given in the interface
+document.
+
+10 Clock gating and scan
+========================
+
+Clock gates sit on the pipeline register groups (enabled by the stage's
+valid), the configuration registers, the packer and the transpose
+registers. Their test enable is ``scan_en``.
+
+Scan is full and muxed-D, with chains that never mix clocks and hold at most
+about 1,000 flops: four in each slice and eight at the top (seven on
+``core_clk``, one on ``axi_clk``), 24 in all. No chain ends on a
+synchronizer stage, and the synchronizer flops are not scanned.
+
+11 Late change
+==============
+
+After the design is closed, samples whose code is clipped will become the
+zero code and will not update their statistics. An entry whose samples all
+clip is then never updated again: for example a constant channel whose
+variance has reached zero, or a step in level beyond the clip level. The
+integration notes give the recovery (clear run, preload the entries, set
+run).
