@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. design_review.rst - faults found in the plan and their fixes
+.. ===========================================================================
+
+========================
+Tobago-CTN design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below
+comes with the case that showed it, its severity, the fix taken into the
+specification and the test or run that covers it. Findings 11 to 14 come
+from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A quad read of a half meets a write of later samples, or of the next
+       block after a long ``tile_ready`` stall, on one single-port macro.
+     - high
+     - The write goes first and the read goes out in the next cycle. The
+       RTL asserts that no macro sees a read and a write together.
+     - bench runs ``gaps`` and ``stall``, assertion in ``corner_turn``
+   * - 2
+     - One transpose register cannot capture the next quad before its 16
+       words are sent, which costs one or two cycles a quad.
+     - high
+     - Two transpose registers, one loading while the other drains.
+     - bench run ``workload`` (FIGURE samples_per_cycle), gap assertion
+   * - 3
+     - ``det_sof`` in mid-sample either overwrites beams still to be read or
+       leaves beams without their fourth sample, and after reset no beam is
+       free.
+     - high
+     - The sample in progress is ended and filled with the zero code, its
+       beams are marked written, the ``det_sof`` word starts the next
+       sample, and every beam is free after reset.
+     - bench runs ``framing``, ``resets`` and ``stream``
+   * - 4
+     - Registers behind a clock gate enabled only by a register write see no
+       edge during reset, so the run bit and ``det_ready`` stay unknown.
+     - high
+     - The reset is ORed into the enable of every gate whose registers have
+       a reset.
+     - four-state run after reset, bench run ``resets``
+   * - 5
+     - The kit's SRAM models OR each write into the old word, so a preload
+       and every update corrupt the entry.
+     - high
+     - The project's own models replace the word and give read data only in
+       the cycle after the access. Every entry is preloaded before run.
+     - bench runs ``stats``, ``workload`` and ``vectors``
+   * - 6
+     - The clipped-sample counter cannot tell a clipped sample from a code
+       equal to the clip level, and the late change would need a new pin.
+     - high
+     - ``out_clip`` leaves the slice beside ``out_code``, and each lane keeps
+       room and spare cells beside its write-enable logic.
+     - bench run ``clip``, the late change's own runs
+   * - 7
+     - A 64-bit fixed-point entry loses nearly every update at a shift of 15
+       and a standard deviation of 40 counts.
+     - medium
+     - Mean in 16.15 fixed point, variance as a 6-bit exponent and 19-bit
+       mantissa, scale as an 8-bit mantissa.
+     - model ``--tracking``, bench run ``tracking``
+   * - 8
+     - Writes that meet reads drain and reload the hold register in one
+       cycle, and one write path per lane would lose a write.
+     - medium
+     - A held write always reaches its bank in the next cycle, the register
+       may reload as it drains, and each bank takes data from the write or
+       the hold register.
+     - bench run ``gaps``, assertion in ``stat_banks``
+   * - 9
+     - The top's share of the IR budget fails with one source point per bump
+       at the macros' power density.
+     - high
+     - 0.75% in the slice and 2.25% at the top, bumps modelled as points
+       along the M9 straps under a 16 um pad, a bump row over each SRAM row.
+     - IR check of both levels in the first full pass
+   * - 10
+     - After the late change a constant channel reaches zero variance and
+       never updates again.
+     - medium
+     - The specification defines the scale at zero variance and states the
+       outcome, and the integration notes give the recovery.
+     - the late change's own runs
+   * - 11
+     - After a core reset in mid-sample, the words that follow are taken as
+       the start of a sample and update 4,512 entries with other channels'
+       powers.
+     - high
+     - A word without ``det_sof`` where word 0 is expected is a framing
+       error, and words are discarded until ``det_sof``.
+     - bench runs ``framing``, ``resets`` and ``stream``
+   * - 12
+     - The asynchronously asserted reset reaches synchronous-reset flops and
+       clock-gate enables at any point in the cycle, with no timed start.
+     - high
+     - Each synchronizer output passes two ordinary flops, and every reset
+       use is driven from the second.
+     - bench run ``resets``, timing of the reset flops in every mode
+   * - 13
+     - Skew between the ``clk`` and ``axi_aclk`` ports is taken as zero,
+       which can hide a hold miss between the domains.
+     - medium
+     - A maximum of 25 ps is stated for the integrator and added to the
+       setup and hold uncertainty between the clocks.
+     - constraints, flat timing of both clocks
+   * - 14
+     - The top's IR check has no power for the four slices, which carry
+       most of the die's current.
+     - high
+     - Each slice is drawn at its own run's power, macros included, at its
+       M6 pins.
+     - IR check of the top in the first full pass
