@@ -39,4 +39,104 @@ module ctn_slice
   output logic [SLICE_CHAINS-1:0]       scan_out
 );
 
+  // --------------------------------------------------------------------------
+  // Reset and configuration registers
+  // --------------------------------------------------------------------------
+  logic                  rst_n_q;
+  logic                  reset;
+  logic                  run;
+  logic [SHIFT_BITS-1:0] ewma_shift;
+  logic [CLIP_BITS-1:0]  clip_level;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  assign reset = !rst_n_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run <= 1'b0;
+    end else begin
+      run <= cfg_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ewma_shift <= cfg_shift;
+    clip_level <= cfg_clip;
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+  logic [LANES-1:0]                       read_valid;
+  logic [LANES-1:0][ENTRY_INDEX_BITS-1:0] read_entry;
+  logic [LANES-1:0][ENTRY_BITS-1:0]       read_data;
+  logic [LANES-1:0]                       write_valid;
+  logic [LANES-1:0][ENTRY_INDEX_BITS-1:0] write_entry;
+  logic [LANES-1:0][ENTRY_BITS-1:0]       write_data;
+  logic [LANES-1:0]                       lane_valid;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    norm_lane u_lane (
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .in_valid    (in_valid),
+      .in_power    (in_power[lane*POWER_BITS +: POWER_BITS]),
+      .in_entry    (in_entry),
+      .ewma_shift  (ewma_shift),
+      .clip_level  (clip_level),
+      .read_valid  (read_valid[lane]),
+      .read_entry  (read_entry[lane]),
+      .read_data   (read_data[lane]),
+      .write_valid (write_valid[lane]),
+      .write_entry (write_entry[lane]),
+      .write_data  (write_data[lane]),
+      .out_valid   (lane_valid[lane]),
+      .out_code    (out_code[lane*CODE_BITS +: CODE_BITS]),
+      .out_clip    (out_clip[lane])
+    );
+  end
+
+  // The lanes share their input valid, so lane 0 stands for all of them
+  assign out_valid = lane_valid[0];
+
+  // --------------------------------------------------------------------------
+  // Statistics banks
+  // --------------------------------------------------------------------------
+  stat_banks u_banks (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .run         (run),
+    .read_valid  (read_valid),
+    .read_entry  (read_entry),
+    .read_data   (read_data),
+    .write_valid (write_valid),
+    .write_entry (write_entry),
+    .write_data  (write_data),
+    .st_req      (st_req),
+    .st_write    (st_write),
+    .st_addr     (st_addr),
+    .st_wdata    (st_wdata),
+    .st_rdata    (st_rdata),
+    .st_done     (st_done)
+  );
+
+  // --------------------------------------------------------------------------
+  // Scan
+  // --------------------------------------------------------------------------
+  // The chains are stitched after placement and replace this tie.
+  assign scan_out = '0;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  lanes_in_step : assert property (
+    @(posedge clk) disable iff (reset)
+    lane_valid == {LANES{lane_valid[0]}}
+  );
+
 endmodule
