@@ -1,0 +1,70 @@
+# ============================================================================
+# common.tcl - views, design and constraints that every stage loads
+# ============================================================================
+
+set level      $::env(LEVEL)
+set build_dir  $::env(BUILD_DIR)
+set stage_in   $::env(STAGE_IN)
+set stage_out  $::env(STAGE_OUT)
+set kit        $::env(FLOW_HOME)/platforms/asap7
+set kit_lib    $kit/lib/NLDM
+
+source flow/levels/$level.tcl
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+# A database holds its own views; a netlist or a DEF needs them read.
+set from_db [string match *.odb $stage_in]
+if {!$from_db} {
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach view $::env(MACRO_LEFS) {
+    read_lef $view
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# CORNERS is "slow" for the placement steps, "slow fast" for reports and one
+# corner a session for the views of a block.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+define_corners {*}$corners
+
+foreach corner $corners {
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ SIMPLE INVBUF AO OA} {
+      read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib*]
+    }
+  }
+  foreach view $::env(MACRO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $view
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {$from_db} {
+  read_db $stage_in
+} elseif {[string match *.def $stage_in]} {
+  read_def $stage_in
+} else {
+  read_verilog $stage_in
+  link_design $top
+}
+
+# SDC_FILE replaces the level's constraints, as for the checks' own tests.
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc $::env(SDC_FILE)
+}
+read_sdc $sdc
+source $kit/setRC.tcl
+
+# Scan flops may be resized; only their plain twins and the kit's crowded
+# small cells stay barred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFLQ* DHL* DLL* DFFASRHQN*}
