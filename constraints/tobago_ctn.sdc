@@ -110,9 +110,9 @@ set_output_delay {*}$axi_outside -min 0          $axi_outputs
 # Test
 # ----------------------------------------------------------------------------
 # Chain 23 is the axi_clk chain; the others are core_clk chains, 0 to 15
-# through the slices. In func the chain ports carry no data, so they are
-# timed with no outside delay, which leaves the slices' ports their budget.
-set test_delay [expr {$MODE eq "shift" ? 3000 : 0}]
+# through the slices. In func the chain ports carry no data and the scan
+# muxes are held by case analysis, so a nominal 100 ps stands in.
+set test_delay [expr {$MODE eq "shift" ? 3000 : 100}]
 
 set core_scan_inputs  [get_ports {scan_en test_mode scan_in[*]}]
 set core_scan_inputs  [lsearch -all -inline -not -exact $core_scan_inputs [get_ports {scan_in[23]}]]
