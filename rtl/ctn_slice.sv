@@ -134,8 +134,10 @@ module ctn_slice
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // An unknown reset disables the checks, so that the start state before
+  // the reset reaches the slice is not judged.
   lanes_in_step : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     lane_valid == {LANES{lane_valid[0]}}
   );
 

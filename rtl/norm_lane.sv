@@ -483,8 +483,10 @@ module norm_lane
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // An unknown reset disables the checks, so that the start state before
+  // the reset reaches the slice is not judged.
   output_latency : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     out_valid == $past(read_valid, OUTPUT_STAGE)
   );
 

@@ -148,13 +148,14 @@ module stat_banks
       hold_data  <= st_load ? st_wdata : write_data[lane];
     end
 
+    // An unknown reset disables the checks
     st_meets_lane_read : assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset !== 1'b0)
       !(st_here && read_valid[lane])
     );
 
     st_meets_lane_write : assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset !== 1'b0)
       !(st_load && write_blocked)
     );
 
@@ -186,13 +187,15 @@ module stat_banks
 
       assign bank_wdata[BANK] = hold_hit ? hold_data : write_data[lane];
 
+      // An unknown reset disables the checks, so that the start state
+      // before the reset reaches the slice is not judged.
       held_write_waits : assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset !== 1'b0)
         !(read_hit && hold_hit)
       );
 
       two_writes_on_bank : assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset !== 1'b0)
         !(hold_hit && write_hit)
       );
     end
