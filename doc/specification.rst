@@ -387,3 +387,97 @@ clip is then never updated again: for example a constant channel whose
 variance has reached zero, or a step in level beyond the clip level. The
 integration notes give the recovery (clear run, preload the entries, set
 run).
+
+12 Floorplan
+============
+
+12.1 Slice
+----------
+
+The slice is a rectangle with every pin on the edge that faces the spine.
+The eight statistics banks stand in one row along the far edge as four
+facing pairs (MY and R0), so that the pins of each pair face the 9.0 um gap
+between them. Banks 0 to 3 serve lane 0 in the west half and banks 4 to 7
+lane 1 in the east half, with each lane's logic between its banks and its
+pins. The pins are grouped by interface (lane input, lane output, clock and
+reset, configuration, statistics access, test) from west to east.
+
+The width follows from the bank row: eight banks of 16.72 um, four pin gaps
+of 9.0 um and three back-to-back gaps of 1.512 um give 174.3 um. At the
+starting utilization of 56%, the 5,618 um2 of banks and the 1,808 um2 of
+placed cells need a core of 13,260 um2, so the height is 75.87 um (281
+rows). The first estimate of 160 x 96 um assumed twice the logic area that
+synthesis gave. The slice routes on M1 to M6.
+
+12.2 Top level
+--------------
+
+The spine runs east-west through the middle of the die. ``u_slice0`` and
+``u_slice1`` (R0) stand above it and ``u_slice2`` and ``u_slice3`` (MX)
+below it, with a plain channel of 9.99 um between the two slices of each
+row, so that every slice's pin edge faces the spine. The eight corner-turn
+macros stand in one row of four facing pairs, M[0][t] (MY) and M[1][t] (R0),
+and gap t holds the half select and transpose bits of sample t. The
+detector bus and ``clk`` enter on the west edge of the spine and the tile
+bus leaves on its east edge. The AXI, scan, ``axi_aclk`` and reset pins lie
+on the south edge, centred on the channel between ``u_slice2`` and
+``u_slice3``.
+
+The die is two slices and a channel wide, 358.6 um. The spine holds
+22,344 um2 of macros and 2,794 um2 of placed cells, which at 56% need
+44,890 um2, or a height of 119.07 um. With two slices of 75.87 um the die is
+358.6 x 270.8 um. Top signals route to M7, and only M7 crosses a slice, so
+nets over a slice run north-south. M8 and M9 carry power.
+
+13 Power grid and IR drop
+=========================
+
+A slice has M1 and M2 rails, M5 and M6 straps and M5 straps over its banks,
+and its supply pins are on M6. The top adds M7 straps over the slices, then
+M8 and M9.
+
+The static IR limit of 3% of the supply is shared between the levels,
+because their drops add: 0.75% inside the slice and 2.25% at the top. The
+macros draw 32 x 4 mW + 8 x 12 mW = 224 mW, about 2.3 W/mm2 over the die.
+At the top every slice counts with the power of its own run, its banks
+included, drawn at its M6 pins. The top is assumed to be fed at flip-chip
+bumps on a 50 um pitch for each rail, with a bump row over each SRAM row,
+and each bump is modelled as source points along the M9 straps under a
+16 um pad. This is an assumption until the chip's bump map is known. The
+slice's own check is fed where the top's M7 straps cross its M6 pins.
+
+14 Budgets
+==========
+
+The top's port budgets are those of the specification's limits. Every input
+and clock port is driven by BUFx4_ASAP7_75t_R, and every minimum delay is 0.
+
+============  =====  ==========  =========  ==========  =====
+Ports         Edge   Clock       Input max  Output max  Load
+============  =====  ==========  =========  ==========  =====
+``det_*``     west   core_clk    0.360 ns   0.360 ns    5 fF
+``tile_*``    east   core_clk    0.450 ns   0.450 ns    10 fF
+``s_axi_*``   south  axi_clk     0.890 ns   0.890 ns    5 fF
+any port      --     ``shift``   3.0 ns     3.0 ns      5 fF
+============  =====  ==========  =========  ==========  =====
+
+The detector input keeps 0.889 - 0.360 - 0.027 = 0.502 ns for the wire and
+the setup of an input register at the west edge.
+
+Every slice port is registered on both sides of the boundary. The budget of
+a slice port is 0.45 ns each way against ``clk``, with a BUFx4_ASAP7_75t_R
+driver and a load of 5 fF. A crossing of the boundary then has 0.889 - 0.027
+- 0.45 = 0.41 ns for the top's clock-to-output, its wire to the slice pin and
+the slice's input buffer, or for the slice's output path to its pin, which is
+a register and a buffer. The budgets are confirmed by flat timing of both
+levels.
+
+15 Size
+=======
+
+The specification's cell limits are 48,000 for the slice and 24,000 for the
+top's own logic. Synthesis of the full RTL gives 10,717 cells for the slice
+and 8,306 for the top (run "First placement of both levels"), about
+51,000 cells and 40 macros in all. With one lane a slice would hold half
+the beams in four slices, and the design would be smaller still, so
+``LANES`` stays at 2, the value nearest the planned size.

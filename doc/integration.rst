@@ -1,0 +1,58 @@
+.. ===========================================================================
+.. integration.rst - Tobago-CTN notes for chip integration
+.. ===========================================================================
+
+==============================
+Tobago-CTN integration notes
+==============================
+
+1 Clocks
+========
+
+``clk`` and ``axi_aclk`` must come from one clock controller, with every
+rising edge of ``axi_aclk`` on a rising edge of ``clk``. The block times all
+paths between them as synchronous, at one core period, and allows 25 ps of
+skew between the two clock ports at every corner. The chip's clock tree
+must hold the skew between the ports within that figure.
+
+2 Resets
+========
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles and
+``axi_aresetn`` for at least 8 ``axi_aclk`` cycles, with both clocks
+running. Either reset may be applied alone. The outcome of a transfer in
+flight at a reset is given in the interface document (Tobago-CTN interface,
+section 4).
+
+3 Start-up
+==========
+
+The statistics SRAMs hold no defined value at power-up. Software must write
+every entry of the statistics window before it first sets CTRL.RUN, and
+the detector must start each time sample with ``det_sof``. The following
+order is recommended:
+
+1. Release both resets.
+2. Write ALPHA and CLIP.
+3. Write both words of every entry (8,192 entries, low word first).
+4. Set CTRL.RUN.
+
+4 Recovery of a frozen entry
+============================
+
+After the late change a clipped sample will not update its entry. An entry
+whose samples all clip is then never updated again, for example a constant
+channel whose variance has reached zero, or a step in level beyond the clip
+level. Software recovers such entries as follows:
+
+1. Clear CTRL.RUN and wait for STATUS.IDLE.
+2. Write new statistics to the affected entries.
+3. Set CTRL.RUN.
+
+5 Physical
+==========
+
+The block is a hard macro of 358.6 x 270.8 um that routes signals to M7 and
+power on M8 and M9. Its supply is assumed to come from flip-chip bumps on a
+50 um pitch for each rail, with a bump row over each SRAM row, until the
+chip's bump map is known.
