@@ -29,7 +29,8 @@ Port                Dir  Width  Function
 ``scan_en``         in   1      scan shift enable, 0 in functional operation
 ``test_mode``       in   1      test mode, 0 in functional operation
 ``scan_in``         in   24     scan chain inputs
-``scan_out``        out  24     scan chain outputs, 0 in functional operation
+``scan_out``        out  24     scan chain outputs, not specified in
+                                functional operation
 ==================  ===  =====  ==============================================
 
 1.2 Detector input
