@@ -5,6 +5,7 @@
 BUILD_ROOT ?= build
 
 include tools/flow.mk
+include verify.mk
 
 KIT        := $(FLOW_HOME)/platforms/asap7
 STAMP      := $(PYTHON) flow/stamp.py

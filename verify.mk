@@ -1,0 +1,36 @@
+# ============================================================================
+# verify.mk - testbench, sign-off and CI targets
+# ============================================================================
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test model-check ci-bench ci-early signoff-early
+
+# ----------------------------------------------------------------------------
+# Testbench and model
+# ----------------------------------------------------------------------------
+test:
+	tb/run.sh
+
+model-check:
+	$(PYTHON) model/ctn_model.py --selftest
+	$(PYTHON) model/ctn_model.py --tracking
+
+# ----------------------------------------------------------------------------
+# Sign-off groups of every landing
+# ----------------------------------------------------------------------------
+# The bench and the mutants of both levels, each run in a folder of its own.
+ci-bench:
+	$(SIGNOFF) run signoff/ctn_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/ci_ctn_slice
+	$(SIGNOFF) run signoff/tobago_ctn.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/ci_tobago_ctn
+
+# Constraints and taps of both levels before routing: the slice on its
+# placed DEF, the top on its synthesized netlist.
+ci-early: $(BUILD_ROOT)/ctn_slice/8_detail_place.def $(BUILD_ROOT)/tobago_ctn/synth.v
+	$(SIGNOFF) run signoff/ctn_slice.toml --early $(BUILD_ROOT)/ctn_slice/8_detail_place.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tobago_ctn.toml --early $(BUILD_ROOT)/tobago_ctn/synth.v -j $(SIGNOFF_JOBS)
+
+CI_TARGETS += model-check ci-bench ci-early
