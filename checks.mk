@@ -1,0 +1,138 @@
+# ============================================================================
+# checks.mk - scan, reset, flat timing, Vt and floorplan checks
+# ============================================================================
+
+BUILD_ROOT ?= build
+PYTHON     ?= python3
+
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD_ROOT)/checks
+
+# ----------------------------------------------------------------------------
+# Limits of the specification
+# ----------------------------------------------------------------------------
+SLVT_SHARE_MAX := 0.32
+CHANNEL_MAX_UM := 10.0
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Each check takes a level's routed netlist and layout once they exist, and
+# its placed ones before that.
+latest = $(firstword $(wildcard $(BUILD_ROOT)/$(1)/final.$(2)) $(BUILD_ROOT)/$(1)/8_detail_place.$(2))
+
+SLICE_NETLIST ?= $(call latest,ctn_slice,v)
+TOP_NETLIST   ?= $(call latest,tobago_ctn,v)
+SLICE_DEF     ?= $(call latest,ctn_slice,def)
+TOP_DEF       ?= $(call latest,tobago_ctn,def)
+SLICE_CHAINS  ?= $(BUILD_ROOT)/ctn_slice/6_scan_stitch.chains
+TOP_CHAINS    ?= $(BUILD_ROOT)/tobago_ctn/6_scan_stitch.chains
+SLICE_LEF     ?= $(BUILD_ROOT)/ctn_slice/views/ctn_slice.lef
+
+# Flat timing reads the routed views alone. Its estimate starts from the
+# placed layouts, before the top's clock tree.
+FLAT_ARGS ?= --top-netlist $(BUILD_ROOT)/tobago_ctn/final.v --slice-netlist $(BUILD_ROOT)/ctn_slice/final.v \
+  --top-spef $(BUILD_ROOT)/tobago_ctn/final.spef --slice-spef $(BUILD_ROOT)/ctn_slice/final.spef
+FLAT_ESTIMATE_ARGS ?= --clocks ideal --top-def $(BUILD_ROOT)/tobago_ctn/8_detail_place.def \
+  --slice-def $(BUILD_ROOT)/ctn_slice/8_detail_place.def --slice-lef $(SLICE_LEF)
+
+FOUR_STATE_RTL  ?= rtl
+FOUR_STATE_SEED ?= 1
+SCAN_SEED       ?= 1
+
+# ----------------------------------------------------------------------------
+# Recipes
+# ----------------------------------------------------------------------------
+# $(call scan_check,OUT_DIR,PREPARE_ARGUMENTS)
+define scan_check
+	@$(PYTHON) scripts/scan_shift.py prepare $(2) --seed $(SCAN_SEED) --out $(1)
+	$(call check_sim,$(1)/files.f,scan_tb,$(SCAN_SEED),$(1)/sim.log)
+	@$(PYTHON) scripts/scan_shift.py judge --out $(1) --log $(1)/sim.log > $(1)/report.txt; \
+	  status=$$?; cat $(1)/report.txt; exit $$status
+endef
+
+# $(call four_state_check,OUT_DIR,PREPARE_ARGUMENTS)
+define four_state_check
+	@scripts/four_state.sh prepare $(2) $(1)
+	$(call check_sim,$(1)/files.f,four_state_tb,$(FOUR_STATE_SEED),$(1)/sim.log)
+	@scripts/four_state.sh judge $(1)/sim.log > $(1)/report.txt; status=$$?; cat $(1)/report.txt; exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: checks check-scan check-four-state check-flat check-vt check-channels
+.PHONY: check-scan-slice check-scan-top check-four-state-rtl check-four-state-netlist check-flat-estimate
+
+checks: check-scan check-four-state check-flat check-vt check-channels
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice:
+	$(call scan_check,$(CHECKS_DIR)/scan/ctn_slice,--top ctn_slice --netlist $(SLICE_NETLIST) \
+	  --chains $(SLICE_CHAINS))
+
+check-scan-top:
+	$(call scan_check,$(CHECKS_DIR)/scan/tobago_ctn,--top tobago_ctn --netlist $(TOP_NETLIST) \
+	  --chains $(TOP_CHAINS) --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS))
+
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	$(call four_state_check,$(CHECKS_DIR)/four_state/rtl,--rtl-dir $(FOUR_STATE_RTL))
+
+check-four-state-netlist:
+	$(call four_state_check,$(CHECKS_DIR)/four_state/netlist,--netlist $(TOP_NETLIST) $(SLICE_NETLIST))
+
+check-flat:
+	@FLAT_TIMER="$(CHECK_TIMER)" scripts/flat_timing.sh $(FLAT_ARGS) $(CHECKS_DIR)/flat
+
+check-flat-estimate:
+	@FLAT_TIMER="$(CHECK_TIMER)" scripts/flat_timing.sh --estimate $(FLAT_ESTIMATE_ARGS) $(CHECKS_DIR)/flat_estimate
+
+check-vt:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/vt_share.py --max $(SLVT_SHARE_MAX) ctn_slice=$(SLICE_DEF) tobago_ctn=$(TOP_DEF) \
+	  > $(CHECKS_DIR)/vt_share.txt; status=$$?; cat $(CHECKS_DIR)/vt_share.txt; exit $$status
+
+check-channels:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/floorplan_figures.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) --slice-lef $(SLICE_LEF) \
+	  --max-channel $(CHANNEL_MAX_UM) > $(CHECKS_DIR)/floorplan.txt; status=$$?; cat $(CHECKS_DIR)/floorplan.txt; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Faulty inputs
+# ----------------------------------------------------------------------------
+# Each check must fail on a copy of its input with one fault from
+# tests/cases, and for that fault's reason.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+CHECK_MAKE := $(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(FAULTS_DIR)
+
+.PHONY: checks-faults
+checks-faults:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON) tests/cases/scan_broken_chain.py $(SLICE_NETLIST) $(SLICE_CHAINS) $(FAULTS_DIR)/scan_broken.v
+	! $(CHECK_MAKE) check-scan-slice SLICE_NETLIST=$(FAULTS_DIR)/scan_broken.v
+	grep -Eq '^ +0 .* FAIL$$' $(FAULTS_DIR)/scan/ctn_slice/report.txt
+	grep -Eq '^ +1 .* FAIL$$' $(FAULTS_DIR)/scan/ctn_slice/report.txt
+	$(PYTHON) tests/cases/four_state_lost_reset.py rtl $(FAULTS_DIR)/rtl
+	! $(CHECK_MAKE) check-four-state-rtl FOUR_STATE_RTL=$(FAULTS_DIR)/rtl
+	grep -q '^FAIL det_ready unknown' $(FAULTS_DIR)/four_state/rtl/report.txt
+	-FLAT_TIMER="$(CHECK_TIMER)" scripts/flat_timing.sh --estimate --modes func --corners slow \
+	  $(FLAT_ESTIMATE_ARGS) $(FAULTS_DIR)/flat_base > /dev/null
+	$(PYTHON) tests/cases/flat_cut_spef.py $(FAULTS_DIR)/flat_base/ctn_slice_estimate.spef $(FAULTS_DIR)/cut.spef
+	! FLAT_TIMER="$(CHECK_TIMER)" scripts/flat_timing.sh --clocks ideal --modes func --corners slow \
+	  --top-netlist $(FAULTS_DIR)/flat_base/tobago_ctn_estimate.v \
+	  --slice-netlist $(FAULTS_DIR)/flat_base/ctn_slice_estimate.v \
+	  --top-spef $(FAULTS_DIR)/flat_base/tobago_ctn_estimate.spef --slice-spef $(FAULTS_DIR)/cut.spef \
+	  $(FAULTS_DIR)/flat
+	grep -q 'timed drivers without parasitics' $(FAULTS_DIR)/flat/reports/figures.txt
+	$(PYTHON) tests/cases/vt_all_slvt.py $(SLICE_DEF) $(FAULTS_DIR)/slvt.def
+	! $(CHECK_MAKE) check-vt SLICE_DEF=$(FAULTS_DIR)/slvt.def
+	grep -Eq '^ctn_slice .* FAIL$$' $(FAULTS_DIR)/vt_share.txt
+	$(PYTHON) tests/cases/channels_wide.py $(TOP_DEF) $(FAULTS_DIR)/channels_wide.def
+	! $(CHECK_MAKE) check-channels TOP_DEF=$(FAULTS_DIR)/channels_wide.def
+	test $$(grep -c '^FAIL channel' $(FAULTS_DIR)/floorplan.txt) -eq 2
+	@echo "every check failed on its faulty input"
