@@ -6,6 +6,7 @@ BUILD_ROOT ?= build
 
 include tools/flow.mk
 include verify.mk
+include checks.mk
 
 KIT        := $(FLOW_HOME)/platforms/asap7
 STAMP      := $(PYTHON) flow/stamp.py
