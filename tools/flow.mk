@@ -47,3 +47,20 @@ define equivalence_run
 	@echo "equivalence $(1)"
 	@$(STAGE_ENV) THREADS=$(THREADS) $(EQUIV_TOOL) $(1) $(2)
 endef
+
+# ----------------------------------------------------------------------------
+# Options of laypnr's own
+# ----------------------------------------------------------------------------
+# Every layout stage estimates wires from the kit's extraction rules.
+export ESTIMATES := tools/estimates.tcl
+
+# The tree builder spends skew on data paths unless a limit bounds it, and
+# the port budgets want every register near the mean arrival.
+TREE_ARGS := -max_skew 15
+
+# A block's abstract closes each layer but for a band along its edge, in
+# which the pins and the wires beside them keep their shapes.
+ABSTRACT_ARGS := -bloat_factor 1 -edge_detail 1.0
+
+# The SRAMs have no layout in the kit.
+GDS_ARGS  := -allow_empty {fakeram.*}
