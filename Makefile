@@ -40,7 +40,7 @@ ctn_slice_LAYOUT_VIEWS    :=
 ctn_slice_CLOCK_PORTS     := clk
 
 # The top is synthesized with the slice as a black box and laid out with
-# the slice's placed views.
+# the slice's routed views.
 tobago_ctn_MACRO_LEFS      := $(KIT)/lef/fakeram7_256x256.lef $(SLICE_DIR)/views/ctn_slice.lef
 tobago_ctn_MACRO_LIBS_SLOW := $(KIT)/lib/NLDM/fakeram7_256x256.lib $(SLICE_DIR)/views/ctn_slice_slow.lib
 tobago_ctn_MACRO_LIBS_FAST := $(KIT)/lib/NLDM/fakeram7_256x256.lib $(SLICE_DIR)/views/ctn_slice_fast.lib
@@ -52,6 +52,13 @@ tobago_ctn_LAYOUT_VIEWS    := $(SLICE_VIEWS)
 tobago_ctn_LAYOUT_DEPS     := $(SLICE_DIR)/views/done
 tobago_ctn_CLOCK_PORTS     := clk axi_aclk
 
+# Layouts of the cells for the GDS merge. The SRAMs have none in the kit and
+# stay empty cells, which sign-off takes as black boxes.
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+ctn_slice_GDS_CELLS        := $(KIT_GDS)
+tobago_ctn_GDS_CELLS       := $(KIT_GDS) $(SLICE_DIR)/final.gds
+
 # Environment of every step of a level
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) TOP=$(1) SDC=constraints/$(1).sdc \
   RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$($(1)_BLACK_BOXES)" \
@@ -61,7 +68,10 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) TOP=$(1) SDC=constraints/$(1
   CLOCK_PORTS="$($(1)_CLOCK_PORTS)" PYTHONPATH=flow
 STAGE_ENV = $(call level_env,$*)
 
-COMMON = flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/$*.tcl constraints/$*.sdc
+# Every stage reads the block views of the level below through its database,
+# so each stamp takes them in.
+COMMON = flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/$*.tcl constraints/$*.sdc $($*_LAYOUT_VIEWS) \
+  $(ESTIMATES)
 PYTHON_COMMON = flow/layout_db.py flow/settings.py flow/import.tcl $(COMMON)
 
 # ----------------------------------------------------------------------------
@@ -76,19 +86,20 @@ $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.sha
 	$(call synth_run,$(@D))
 
 $(BUILD_ROOT)/%/2_floorplan.sha: $(BUILD_ROOT)/%/synth.v $$($$*_LAYOUT_DEPS) FORCE
-	@$(STAMP) $@ $< $($*_LAYOUT_VIEWS) flow/floorplan.tcl flow/place_macros.py flow/place_pins.py flow/taps.tcl $(PYTHON_COMMON)
+	@$(STAMP) $@ $< $($*_LAYOUT_VIEWS) flow/floorplan.tcl flow/place_macros.py flow/taps.tcl $(PYTHON_COMMON)
 
 $(BUILD_ROOT)/%/2_floorplan.def: $(BUILD_ROOT)/%/2_floorplan.sha
 	$(call layout_run,flow/floorplan.tcl,$(@D)/synth.v,$(@D)/2_1_outline)
 	$(call python_run,flow/place_macros.py,$(@D)/2_1_outline.def,$(@D)/2_2_macros)
-	$(call python_run,flow/place_pins.py,$(@D)/2_2_macros.def,$(@D)/2_3_pins)
-	$(call layout_run,flow/taps.tcl,$(@D)/2_3_pins.def,$(@D)/2_floorplan)
+	$(call layout_run,flow/taps.tcl,$(@D)/2_2_macros.def,$(@D)/2_floorplan)
 
+# Pins follow the grid, so that none sits under a strap of its own layer.
 $(BUILD_ROOT)/%/3_pdn.sha: $(BUILD_ROOT)/%/2_floorplan.def FORCE
-	@$(STAMP) $@ $< flow/pdn.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/pdn.tcl flow/place_pins.py $(PYTHON_COMMON)
 
 $(BUILD_ROOT)/%/3_pdn.def: $(BUILD_ROOT)/%/3_pdn.sha
-	$(call layout_run,flow/pdn.tcl,$(@D)/2_floorplan.odb,$(@D)/3_pdn)
+	$(call layout_run,flow/pdn.tcl,$(@D)/2_floorplan.odb,$(@D)/3_1_grid)
+	$(call python_run,flow/place_pins.py,$(@D)/3_1_grid.def,$(@D)/3_pdn)
 
 $(BUILD_ROOT)/%/4_scan_swap.sha: $(BUILD_ROOT)/%/3_pdn.def FORCE
 	@$(STAMP) $@ $< flow/scan_swap.py $(PYTHON_COMMON)
@@ -121,7 +132,101 @@ $(BUILD_ROOT)/%/8_detail_place.def: $(BUILD_ROOT)/%/8_detail_place.sha
 	$(call layout_run,flow/detail_place.tcl,$(@D)/7_spares.odb,$(@D)/8_detail_place)
 
 # ----------------------------------------------------------------------------
-# Reports and views of a placed level
+# Stages behind placement
+# ----------------------------------------------------------------------------
+# Repairs from the tree on time setup at the slow corner and hold at the
+# fast one in one session.
+$(BUILD_ROOT)/%/9_clock_tree.sha: $(BUILD_ROOT)/%/8_detail_place.def FORCE
+	@$(STAMP) $@ $< flow/clock_tree.tcl tools/flow.mk $(COMMON)
+
+$(BUILD_ROOT)/%/9_clock_tree.def: $(BUILD_ROOT)/%/9_clock_tree.sha
+	$(call layout_run,flow/clock_tree.tcl,$(@D)/8_detail_place.odb,$(@D)/9_clock_tree,TREE_ARGS="$(TREE_ARGS)")
+
+# Each repair in the functional mode is followed by hold repair in the
+# shift mode, in a session of its own, as the constraints can't be read twice
+# once the port delays name a register behind the tree.
+$(BUILD_ROOT)/%/10_tree_repair.sha: $(BUILD_ROOT)/%/9_clock_tree.def FORCE
+	@$(STAMP) $@ $< flow/tree_repair.tcl flow/shift_hold.tcl flow/congestion.tcl flow/port_buffers.tcl tools/flow.mk $(COMMON)
+
+$(BUILD_ROOT)/%/10_tree_repair.def: $(BUILD_ROOT)/%/10_tree_repair.sha
+	$(call layout_run,flow/tree_repair.tcl,$(@D)/9_clock_tree.odb,$(@D)/10_1_func,CORNERS="slow fast")
+	$(call layout_run,flow/shift_hold.tcl,$(@D)/10_1_func.odb,$(@D)/10_tree_repair,CORNERS="slow fast" MODE=shift ESTIMATE=placement)
+
+$(BUILD_ROOT)/%/11_global_route.sha: $(BUILD_ROOT)/%/10_tree_repair.def FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/shift_hold.tcl flow/congestion.tcl flow/port_buffers.tcl tools/flow.mk $(COMMON)
+
+$(BUILD_ROOT)/%/11_global_route.def: $(BUILD_ROOT)/%/11_global_route.sha
+	$(call layout_run,flow/global_route.tcl,$(@D)/10_tree_repair.odb,$(@D)/11_1_func,CORNERS="slow fast")
+	$(call layout_run,flow/shift_hold.tcl,$(@D)/11_1_func.odb,$(@D)/11_global_route,CORNERS="slow fast" MODE=shift ESTIMATE=global_routing)
+
+$(BUILD_ROOT)/%/12_detail_route.sha: $(BUILD_ROOT)/%/11_global_route.def FORCE
+	@$(STAMP) $@ $< flow/detail_route.tcl $(COMMON)
+
+$(BUILD_ROOT)/%/12_detail_route.def: $(BUILD_ROOT)/%/12_detail_route.sha
+	$(call layout_run,flow/detail_route.tcl,$(@D)/11_global_route.odb,$(@D)/12_detail_route,CORNERS="slow fast")
+
+$(BUILD_ROOT)/%/13_fill.sha: $(BUILD_ROOT)/%/12_detail_route.def FORCE
+	@$(STAMP) $@ $< flow/fill.tcl $(COMMON)
+
+$(BUILD_ROOT)/%/13_fill.def: $(BUILD_ROOT)/%/13_fill.sha
+	$(call layout_run,flow/fill.tcl,$(@D)/12_detail_route.odb,$(@D)/13_fill)
+
+# ----------------------------------------------------------------------------
+# Final views of a routed level
+# ----------------------------------------------------------------------------
+$(BUILD_ROOT)/%/final.sha: $(BUILD_ROOT)/%/13_fill.def FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(COMMON)
+
+$(BUILD_ROOT)/%/final.def: $(BUILD_ROOT)/%/final.sha
+	$(call layout_run,flow/final.tcl,$(@D)/13_fill.odb,$(@D)/final)
+
+$(BUILD_ROOT)/%/gds.sha: $(BUILD_ROOT)/%/final.def $$($$*_GDS_CELLS) FORCE
+	@$(STAMP) $@ $< $($*_GDS_CELLS) tools/gds.tcl tools/flow.mk $(COMMON)
+
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/gds.sha
+	$(call layout_run,tools/gds.tcl,$(@D)/final.odb,$(@D)/final,GDS_CELLS="$($*_GDS_CELLS)" GDS_ARGS="$(GDS_ARGS)")
+
+$(BUILD_ROOT)/%/final_timing.sha: $(BUILD_ROOT)/%/final.def FORCE
+	@$(STAMP) $@ $< flow/report_final.tcl $(COMMON)
+
+# Each corner is timed in a session of its own, as at sign-off.
+$(BUILD_ROOT)/%/reports/final_figures.txt: $(BUILD_ROOT)/%/final_timing.sha
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_slow,CORNERS=slow)
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_typical,CORNERS=typical)
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_fast,CORNERS=fast)
+	@cat $(@D)/final_figures_slow.txt $(@D)/final_figures_typical.txt $(@D)/final_figures_fast.txt > $@
+
+# ----------------------------------------------------------------------------
+# Feed points of the drop analyses
+# ----------------------------------------------------------------------------
+# Both come from the top's routed grid: its bumps over the M9 straps, and the
+# crossings of its M7 straps with a slice's M6 pins.
+TOP_DIR := $(BUILD_ROOT)/tobago_ctn
+SUPPLY_POINTS := $(TOP_DIR)/supply_sources.toml $(SLICE_DIR)/supply_sources.toml
+
+$(TOP_DIR)/supply_sources.toml: $(TOP_DIR)/final.def flow/supply_points.py flow/levels/tobago_ctn.tcl
+	@echo "supply      $@"
+	@$(call level_env,tobago_ctn) STAGE_IN=$< $(ODB_PYTHON) flow/supply_points.py bumps $@ \
+	  > $(TOP_DIR)/logs/supply_bumps.log 2>&1 || { tail -20 $(TOP_DIR)/logs/supply_bumps.log; exit 1; }
+
+$(SLICE_DIR)/supply_sources.toml: $(TOP_DIR)/final.def flow/supply_points.py flow/levels/tobago_ctn.tcl
+	@echo "supply      $@"
+	@$(call level_env,tobago_ctn) STAGE_IN=$< $(ODB_PYTHON) flow/supply_points.py crossings $@ \
+	  > $(TOP_DIR)/logs/supply_crossings.log 2>&1 || { tail -20 $(TOP_DIR)/logs/supply_crossings.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+PICTURE := $(PYTHON) scripts/layout_picture.py
+
+runs/ctn_slice_layout.png: $(SLICE_DIR)/final.def scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram_256x64.lef
+
+runs/tobago_ctn_layout.png: $(TOP_DIR)/final.def $(SLICE_DIR)/views/done scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(SLICE_DIR)/views/ctn_slice.lef
+
+# ----------------------------------------------------------------------------
+# Reports of a placed level and views of a routed one
 # ----------------------------------------------------------------------------
 $(BUILD_ROOT)/%/place_timing.sha: $(BUILD_ROOT)/%/8_detail_place.def FORCE
 	@$(STAMP) $@ $< flow/report_timing.tcl $(COMMON)
@@ -129,14 +234,18 @@ $(BUILD_ROOT)/%/place_timing.sha: $(BUILD_ROOT)/%/8_detail_place.def FORCE
 $(BUILD_ROOT)/%/reports/place_figures.txt: $(BUILD_ROOT)/%/place_timing.sha
 	$(call layout_run,flow/report_timing.tcl,$(@D)/../8_detail_place.odb,$(@D)/../place_timing,CORNERS="slow fast")
 
-$(BUILD_ROOT)/%/views.sha: $(BUILD_ROOT)/%/8_detail_place.def FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(COMMON)
+# A block's views are written from its routed database and extracted wires,
+# one corner a session: with several loaded, the fast view would get the
+# slow clock-to-output.
+$(BUILD_ROOT)/%/views.sha: $(BUILD_ROOT)/%/final.def FORCE
+	@$(STAMP) $@ $< $(@D)/final.spef flow/views.tcl flow/abstract.py tools/flow.mk $(COMMON)
 
 $(BUILD_ROOT)/%/views/done: $(BUILD_ROOT)/%/views.sha
 	@mkdir -p $(@D)
-	$(call layout_run,flow/views.tcl,$(@D)/../8_detail_place.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow)
-	$(call layout_run,flow/views.tcl,$(@D)/../8_detail_place.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
-	$(call layout_run,flow/views.tcl,$(@D)/../8_detail_place.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow ABSTRACT_ARGS="$(ABSTRACT_ARGS)")
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
+	@$(PYTHON) flow/abstract.py $(@D)/$*_abstract.lef $(@D)/$*.lef
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -166,17 +275,30 @@ $(BUILD_ROOT)/%/reports/equivalence.txt: $(BUILD_ROOT)/%/equivalence.sha
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth place timing views ci ci-place clean-flow $(foreach step,synth place timing,$(addprefix $(step)-,ctn_slice tobago_ctn))
-
-synth: $(SLICE_DIR)/synth.v $(BUILD_ROOT)/tobago_ctn/synth.v
-place: $(SLICE_DIR)/8_detail_place.def $(BUILD_ROOT)/tobago_ctn/8_detail_place.def
-timing: $(SLICE_DIR)/reports/place_figures.txt $(BUILD_ROOT)/tobago_ctn/reports/place_figures.txt
-views: $(SLICE_DIR)/views/done
-
 LEVELS := ctn_slice tobago_ctn
+STEPS  := synth place timing route final gds
+
+.PHONY: $(STEPS) views pictures ci ci-place clean-flow $(foreach step,$(STEPS),$(addprefix $(step)-,$(LEVELS)))
+
+# The top is laid out with the slice's routed views, so every step of the
+# top past synthesis first takes the slice to its end.
+synth:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/synth.v)
+place:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/8_detail_place.def)
+timing: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/reports/place_figures.txt)
+route:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/12_detail_route.def)
+gds:    $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final.gds)
+views:  $(SLICE_DIR)/views/done
+pictures: runs/ctn_slice_layout.png runs/tobago_ctn_layout.png
+final:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final.def $(BUILD_ROOT)/$(level)/final.gds \
+  $(BUILD_ROOT)/$(level)/reports/final_figures.txt) $(SUPPLY_POINTS)
+
 $(addprefix synth-,$(LEVELS)):  synth-%:  $(BUILD_ROOT)/%/synth.v
 $(addprefix place-,$(LEVELS)):  place-%:  $(BUILD_ROOT)/%/8_detail_place.def
 $(addprefix timing-,$(LEVELS)): timing-%: $(BUILD_ROOT)/%/reports/place_figures.txt
+$(addprefix route-,$(LEVELS)):  route-%:  $(BUILD_ROOT)/%/12_detail_route.def
+$(addprefix gds-,$(LEVELS)):    gds-%:    $(BUILD_ROOT)/%/final.gds
+$(addprefix final-,$(LEVELS)):  final-%:  $(BUILD_ROOT)/%/final.def $(BUILD_ROOT)/%/final.gds \
+  $(BUILD_ROOT)/%/reports/final_figures.txt
 
 # The slice flow through placement, its checks and its equivalence proof.
 ci-place: $(SLICE_DIR)/reports/check_place.txt $(SLICE_DIR)/reports/check_floorplan.txt \
@@ -214,3 +336,17 @@ check-selftest: $(SLICE_DIR)/8_detail_place.def
 	$(PYTHON) tests/cases/equivalence_mutant.py $(SLICE_DIR)/8_detail_place.v $(SELFTEST_DIR)/mutant.v
 	cp -r $(SLICE_DIR)/synth_stages $(SELFTEST_DIR)/
 	! $(SELFTEST_ENV) THREADS=$(THREADS) $(EQUIV_TOOL) $(SELFTEST_DIR)/mutant.v $(SELFTEST_DIR)/equivalence
+
+# The overflow check of global routing must stop a slice with a wall of
+# blockages across its lanes, and must read the report that route leaves.
+.PHONY: check-selftest-route
+check-selftest-route: $(SLICE_DIR)/10_tree_repair.def
+	@mkdir -p $(SELFTEST_DIR)/logs $(SELFTEST_DIR)/reports
+	$(SELFTEST_ENV) STAGE_IN=$(SLICE_DIR)/10_tree_repair.odb STAGE_OUT=$(SELFTEST_DIR)/blocked \
+	  $(LAYOUT_TOOL) tests/cases/global_route_blocked.tcl > $(SELFTEST_DIR)/logs/blocked.log 2>&1
+	! $(SELFTEST_ENV) CORNERS="slow fast" STAGE_IN=$(SELFTEST_DIR)/blocked.odb STAGE_OUT=$(SELFTEST_DIR)/route \
+	  $(LAYOUT_TOOL) flow/global_route.tcl > $(SELFTEST_DIR)/logs/global_route.log 2>&1
+	grep -c "violation type" $(SELFTEST_DIR)/reports/congestion.rpt
+	! REPORT=$(SELFTEST_DIR)/reports/congestion.rpt $(LAYOUT_TOOL) tests/cases/check_congestion.tcl \
+	  > $(SELFTEST_DIR)/logs/check_congestion.log 2>&1
+	grep "global-route edges overflow" $(SELFTEST_DIR)/logs/check_congestion.log

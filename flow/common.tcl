@@ -36,9 +36,11 @@ define_corners {*}$corners
 
 foreach corner $corners {
   set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  # The kit ships the RVT FF view of the simple gates twice, under two
+  # dates, so only the first file that matches is read.
   foreach vt {RVT LVT SLVT} {
     foreach group {SEQ SIMPLE INVBUF AO OA} {
-      read_liberty -corner $corner [glob $kit_lib/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib*]
+      read_liberty -corner $corner [lindex [lsort [glob $kit_lib/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib*]] 0]
     }
   }
   foreach view $::env(MACRO_LIBS_[string toupper $corner]) {
@@ -62,8 +64,19 @@ if {$from_db} {
 if {[info exists ::env(SDC_FILE)]} {
   set sdc $::env(SDC_FILE)
 }
+# A stage behind the tree sets clock_tree_built first, so that the port
+# delays count from the registers' mean clock arrival.
 read_sdc $sdc
+if {[info exists clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 source $kit/setRC.tcl
+
+# ESTIMATES names the router's own settings that make its estimates follow
+# extraction.
+if {[info exists ::env(ESTIMATES)]} {
+  source $::env(ESTIMATES)
+}
 
 # Scan flops may be resized; only their plain twins and the kit's crowded
 # small cells stay barred.

@@ -7,7 +7,9 @@ import fnmatch
 import layout_db
 import settings
 
-PIN_LENGTH = 0.24
+PIN_LENGTH    = 0.24
+PIN_CLEARANCE = 0.6
+PIN_REACH     = 2.0
 
 
 def group_ports(block, patterns):
@@ -31,6 +33,24 @@ def tracks(block, layer, vertical, low, high):
     return [origin + index * step for index in range(first, last + 1)]
 
 
+def supply_boxes(block, layer):
+    """Supply wires of the layer, in dbu."""
+    boxes = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == layer.getName():
+                    boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
+
+
+def overlaps(box, others):
+    return any(box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+               for other in others)
+
+
 def place_edge(block, edge, span, groups, gap):
     die = block.getDieArea()
     vertical = edge in ("south", "north")
@@ -44,17 +64,39 @@ def place_edge(block, edge, span, groups, gap):
     position = low
     for name, layer, ports in groups:
         width = layer.getWidth()
-        free = tracks(block, layer, vertical, low, high)
-        start = position
-        for term in ports:
-            centre = min(free, key=lambda track: abs(track - position))
-            free.remove(centre)
+
+        def pin_box(centre):
             if vertical:
                 y = die.yMin() if edge == "south" else die.yMax() - length
-                box = (centre - width // 2, y, centre + width // 2, y + length)
+                return (centre - width // 2, y, centre + width // 2, y + length)
+            x = die.xMin() if edge == "west" else die.xMax() - length
+            return (x, centre - width // 2, x + length, centre + width // 2)
+
+        # A pin under a strap of its own layer has no way out along its track,
+        # one beside a strap or its end breaks the end-of-line spacing, and
+        # one in a global-route cell that a strap crosses is led sideways.
+        # Pins keep a free track between them for the same end-of-line rule.
+        straps = supply_boxes(block, layer)
+        clearance = layout_db.dbu(block, PIN_CLEARANCE)
+        reach = layout_db.dbu(block, PIN_REACH)
+        candidates = tracks(block, layer, vertical, low, high)
+        step = candidates[1] - candidates[0]
+        free = []
+        for track in candidates:
+            box = pin_box(track)
+            if vertical:
+                keepout = (box[0] - clearance, box[1] - reach, box[2] + clearance, box[3] + reach)
             else:
-                x = die.xMin() if edge == "west" else die.xMax() - length
-                box = (x, centre - width // 2, x + length, centre + width // 2)
+                keepout = (box[0] - reach, box[1] - clearance, box[2] + reach, box[3] + clearance)
+            if not overlaps(keepout, straps):
+                free.append(track)
+        start = position
+        for term in ports:
+            if not free:
+                raise SystemExit(f"no free {layer.getName()} track left on the {edge} edge for {term.getName()}")
+            centre = min(free, key=lambda track: abs(track - position))
+            free = [track for track in free if abs(track - centre) > step]
+            box = pin_box(centre)
             pin = layout_db.odb.dbBPin.create(term)
             layout_db.odb.dbBox.create(pin, layer, *box)
             pin.setPlacementStatus("FIRM")

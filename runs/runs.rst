@@ -6,22 +6,40 @@ Runs
 ================
 
 Each row is one run of the flow at full size, with the figures of its last
-stage. Setup is at SS (0.63 V, 100 C) with OCV and uncertainty, hold at FF,
-both on placement estimates with ideal clocks. Overflow is the global
-placer's final figure. No run has reached routing, so no DRC count exists
-yet. Area is the standard-cell area with taps, without macros and slices.
+stage. Setup is at SS (0.63 V, 100 C) with OCV and uncertainty, hold at FF.
+Placed rows time placement estimates with ideal clocks, tree and
+global-route rows estimates with the built tree, and routed rows extracted
+wires, each corner in a session of its own. Overflow is the global placer's
+final figure on placed rows and the count of overflowing global-route edges
+after it. DRC is the router's count of markers after its last route. Area is
+the standard-cell area, with taps on placed rows and without taps and fill
+on routed rows, as sign-off counts it, and leaves out macros and slices.
 
-===============  ==============  ======  ========  ========  =============  ========  ========  ===============
-Run              Level           Stage   WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  DRC       Cell area (um2)
-===============  ==============  ======  ========  ========  =============  ========  ========  ===============
-First placement  ``ctn_slice``   placed  +14.7     0.0       +1.3           0.100     none yet  1,808
-First placement  ``tobago_ctn``  placed  -8.5      -8.5      -5.6           0.099     none yet  2,685
-Rebuild          ``tobago_ctn``  placed  -28.6     -44.1     -11.8          0.100     none yet  2,794
-===============  ==============  ======  ========  ========  =============  ========  ========  ===============
+=====================  ==============  =============  ========  ========  =============  ========  ========  ===============
+Run                    Level           Stage          WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  DRC       Cell area (um2)
+=====================  ==============  =============  ========  ========  =============  ========  ========  ===============
+First placement        ``ctn_slice``   placed         +14.7     0.0       +1.3           0.100     none yet  1,808
+First placement        ``tobago_ctn``  placed         -8.5      -8.5      -5.6           0.099     none yet  2,685
+Rebuild                ``tobago_ctn``  placed         -28.6     -44.1     -11.8          0.100     none yet  2,794
+Clocks alone           ``tobago_ctn``  tree           -29.7     -29.7     -15.4          n/a       none yet  not taken
+Clock family           ``tobago_ctn``  global route   -1.7      -1.7      +10.4          13        none yet  not taken
+Tile region            ``tobago_ctn``  global route   +38.7     0.0       +10.1          3         none yet  not taken
+Pins clear of straps   ``tobago_ctn``  global route   +12.2     0.0       +9.9           0         none yet  not taken
+Estimates untuned      ``tobago_ctn``  routed         +10.2     0.0       +2.7           0         0         3,430.4
+First route            ``ctn_slice``   routed         +28.0     0.0       +10.1          0         0         1,998.3
+First route            ``tobago_ctn``  routed         +43.9     0.0       +12.1          0         0         3,096.6
+=====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
 ==========
 
 The record "First placement of both levels" derives the outlines and lists
-the worst paths of these rows. The rebuild of the top took the newer top RTL
-and slice views with a typical corner.
+the worst paths of the placed rows. The rebuild of the top took the newer
+top RTL and slice views with a typical corner. The record "First route of
+both levels" gives the clock trees, the fixes between the rows from "Clocks
+alone" to "First route", and the routed results with sign-off's figures.
+
+The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
+routed levels, with macros outlined, cells in light grey and the metals in
+colour. They are written by ``scripts/layout_picture.py`` from the final
+DEF files (``make pictures``).

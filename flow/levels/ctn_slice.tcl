@@ -74,9 +74,31 @@ set macro_grids {
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.62
+set placement_regions    {}
 set min_routing_layer    M1
 set max_routing_layer    M6
 set min_signal_layer     M2
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+set clock_gate_buffer    BUFx4f_ASAP7_75t_R
+set clock_balance        {}
+# The lanes' adder chains meet the period within a few ps, and extraction
+# took 24 ps from the global-route estimate of one.
+set setup_margin         30
+set hold_margin          10
+# Fill goes in after routing, decap cells first. Their M1 can meet a route,
+# which the router mends afterwards. The placer matches each gap's threshold
+# implant, so every flavour is given.
+set fill_cells {
+  DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R  DECAPx2_ASAP7_75t_R  DECAPx1_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L  DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R    FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L    FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL   FILLERxp5_ASAP7_75t_SL
+}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -85,6 +107,9 @@ set scan_chains          {clk 4}
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_enable_port     scan_en
+
+# Test ports and the values at which the functional mode holds them
+set constant_ports       {scan_en 0 test_mode 0}
 
 # ----------------------------------------------------------------------------
 # Spare cells

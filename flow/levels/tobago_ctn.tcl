@@ -13,19 +13,21 @@ set clock_ports          {clk axi_aclk}
 # Floorplan
 # ----------------------------------------------------------------------------
 # Two slice rows of 75.87 um round a spine of 119.07 um; slice columns of
-# 174.312 um with a 9.99 um channel between them.
+# 174.312 um with a 9.72 um channel between them.
 set die_width            358.614
 set die_height           270.81
 set utilization_target   0.56
 set utilization_band     0.04
 
-# Slices mirrored across the spine, pins facing it
+# Slices mirrored across the spine, pins facing it. The east column stands
+# on a multiple of 0.432 um, the least common step of the sites and the M5
+# tracks, so that the slices' pins lie on the top's tracks.
 set block_master         ctn_slice
 set block_places {
   u_slice0 {0.0     194.94 R0}
-  u_slice1 {184.302 194.94 R0}
+  u_slice1 {184.032 194.94 R0}
   u_slice2 {0.0     0.0    MX}
-  u_slice3 {184.302 0.0    MX}
+  u_slice3 {184.032 0.0    MX}
 }
 
 # Corner-turn macros across the middle of the spine, M[0][t] (MY) facing
@@ -99,13 +101,59 @@ set macro_grids {
   }
 }
 
+# The top is fed at flip-chip bumps, each rail's 50 um apart, in a row over
+# each SRAM row: the slices' bank rows and the corner-turn row. Each bump is
+# a row of points along its rail's M9 straps under a 16 um pad. The slice's
+# own analysis is fed where the top's M7 straps cross its M6 pins.
+set bump_pitch           50.0
+set bump_pad             16.0
+set bump_point_step      2.0
+set bump_rows            {21.03 135.408 249.78}
+set block_supply_instance u_slice0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.62
+
+# The tile output register, its gate and the flags beside it stay in the
+# east pair gap and the strips round it. Spread along the spine, the gate
+# needed a deep tree and reached tile_ready's late edge 270 ps early.
+set placement_regions {
+  tile_output {
+    {302.0 76.87 358.614 193.94}
+    {u_tile_reader.tile_data* u_tile_reader.u_output_gate.u_icg u_tile_reader.tile_valid* u_tile_reader.tile_last*}
+  }
+}
 set min_routing_layer    M1
 set max_routing_layer    M7
 set min_signal_layer     M2
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+set clock_gate_buffer    BUFx4f_ASAP7_75t_R
+
+# axi_clk is brought to core_clk's arrival, since the two share paths.
+set clock_balance        {axi_clk core_clk}
+set clock_delay_buffer   BUFx4f_ASAP7_75t_R
+
+# Extraction took 11 ps of hold from a crossing into axi_clk at the fast
+# corner, where the delay chain and the tree part, and up to 40 ps of setup
+# from the long crossings between the AXI slave and the registers.
+set setup_margin         40
+set hold_margin          15
+# Fill goes in after routing, decap cells first. Their M1 can meet a route,
+# which the router mends afterwards. The placer matches each gap's threshold
+# implant, so every flavour is given.
+set fill_cells {
+  DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R  DECAPx2_ASAP7_75t_R  DECAPx1_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L  DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R    FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L    FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL   FILLERxp5_ASAP7_75t_SL
+}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -116,6 +164,9 @@ set scan_chain_bits      {16 17 18 19 20 21 22 23}
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_enable_port     scan_en
+
+# Test ports and the values at which the functional mode holds them
+set constant_ports       {scan_en 0 test_mode 0}
 
 # ----------------------------------------------------------------------------
 # Spare cells
