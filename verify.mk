@@ -3,7 +3,7 @@
 # ============================================================================
 
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 .PHONY: test model-check ci-bench ci-early signoff-early
 
