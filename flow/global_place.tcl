@@ -16,7 +16,10 @@ foreach {name region} $placement_regions {
   set area [odb::dbRegion_create $block $name]
   odb::dbBox_create $area {*}[lmap value $box {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $area $name]
-  set members [get_cells $patterns]
+  set members [get_cells -quiet $patterns]
+  if {![llength $members]} {
+    error "region $name holds no cell: $patterns"
+  }
   foreach cell $members {
     $group addInst [$block findInst [get_full_name $cell]]
   }

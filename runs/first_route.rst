@@ -38,13 +38,15 @@ Clock                       SS        TT        FF
 ``core_clk`` slice          276.7     193.4     146.7
 ``core_clk`` top, before    513.1     364.2     279.5
 ``axi_clk`` top, before     565.7     394.4     293.7
-``core_clk`` top            490.6     354.8     276.9
-``axi_clk`` top             494.5     342.5     253.9
+``core_clk`` top            492.8     356.6     278.4
+``axi_clk`` top             493.6     341.9     253.4
 ==========================  ========  ========  ========
 
 The chain is of cells, and the core tree is partly wire, so the two part by
-12 ps at TT and 23 ps at FF, with ``axi_clk`` the earlier. Hold repair at FF
-covers the crossings.
+15 ps at TT and 25 ps at FF, with ``axi_clk`` the earlier. Hold repair at FF
+covers the crossings. At SS the corner-turn SRAMs are clocked at 479 to
+498 ps, and the slices' clock pins at 233 to 240 ps, which with the slices'
+insertion of about 245 ps puts their registers within 15 ps of the top's.
 
 2. Tile output gate
 ===================
@@ -138,17 +140,35 @@ Level           WNS (ps)  TNS (ps)  Hold WNS (ps)  Clock slew   Hold         Cel
                                                    at TT (ps)   buffers
 ==============  ========  ========  =============  ===========  ===========  ==============
 ``ctn_slice``   +28.0     0.0       +10.1          30.2 (53.1)  2,063        1,998.3
-``tobago_ctn``  +43.9     0.0       +12.1          34.2 (28.0)  3,899        3,096.6
+``tobago_ctn``  +47.0     0.0       +13.7          32.3 (27.3)  3,888        3,107.0
 ==============  ========  ========  =============  ===========  ===========  ==============
 
 The clock slew is the worst at a register's clock pin, with the worst at a
-macro's in brackets. The slice's banks take the most hold buffers, since the
-scan chains shift between neighbours with no logic between them. Both
-levels route clean on M1 to M6 and M1 to M7, with 112,300 um and 380,000 um
-of signal wire. The slice flow from synthesis to views takes under a minute
-on 8 threads, and both levels to GDS take 1.5 minutes.
+macro's in brackets. Most hold buffers sit on the scan paths, where a chain
+shifts between neighbouring flops with no logic between them. Both levels
+route clean, the slice on M2 to M6 and the top on M2 to M7. The slice flow
+from synthesis to views takes under a minute on 8 threads, and both levels
+to GDS take 2 minutes.
 
-7. Feed points of the drop analyses
+7. Sign-off
+===========
+
+Sign-off's timing, placement, macros, grid, routing, DRC and LVS checks
+passed on both levels (14 checks each, the antenna check not applicable,
+since the kit has no antenna rules). The following table gives its figures.
+
+==============  ================  ===============  ================  ===============  ==============
+Level           Setup slack (ps)  Hold slack (ps)  Signal wire (um)  Cell area (um2)  DRC windows
+==============  ================  ===============  ================  ===============  ==============
+``ctn_slice``   +36.2             +10.1            112,340           1,998.3          36 of 144
+``tobago_ctn``  +57.5             +12.4            388,170           3,107            202 of 1,008
+==============  ================  ===============  ================  ===============  ==============
+
+Sign-off reads 8 to 11 ps more setup slack than the flow's own report, and
+hold within 1.3 ps. The DRC deck ran on a drawn share of the windows, with
+none of the markers beyond those that stock blocks raise too.
+
+8. Feed points of the drop analyses
 ===================================
 
 ``make final`` writes the feed points of each level's drop analysis from
@@ -161,11 +181,11 @@ of its rail. The slice's file holds 224 points a rail, one at each crossing
 of the top's M7 straps with the slice's M6 supply pins, in the slice's own
 coordinates.
 
-8. Not yet run
+9. Not yet run
 ==============
 
-Power and the drop analyses were not run. The bench does not build for the
-slice's own sign-off, whose configuration lists no view of the corner-turn
-SRAM that the bench's top instantiates, and the feed points are not yet in
-either configuration. Flat timing of both levels together, equivalence of
-the routed netlists and the scan shift simulation on them were not run.
+Power and the drop analyses were not run on these layouts, and the feed
+points are not yet in either configuration. Flat timing of both levels
+together, equivalence of the routed netlists and the scan shift simulation
+on them were not run. The shift mode is repaired for hold alone, and its
+setup is left to sign-off, where it passed.

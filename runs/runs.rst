@@ -27,7 +27,7 @@ Tile region            ``tobago_ctn``  global route   +38.7     0.0       +10.1 
 Pins clear of straps   ``tobago_ctn``  global route   +12.2     0.0       +9.9           0         none yet  not taken
 Estimates untuned      ``tobago_ctn``  routed         +10.2     0.0       +2.7           0         0         3,430.4
 First route            ``ctn_slice``   routed         +28.0     0.0       +10.1          0         0         1,998.3
-First route            ``tobago_ctn``  routed         +43.9     0.0       +12.1          0         0         3,096.6
+First route            ``tobago_ctn``  routed         +47.0     0.0       +13.7          0         0         3,107.0
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -38,6 +38,10 @@ the worst paths of the placed rows. The rebuild of the top took the newer
 top RTL and slice views with a typical corner. The record "First route of
 both levels" gives the clock trees, the fixes between the rows from "Clocks
 alone" to "First route", and the routed results with sign-off's figures.
+
+The records "First sign-off of the slice" and "First sign-off of the top"
+give the whole sign-off runs of the routed levels. The slice signed off
+(SIGNOFF PASS), and the top failed only its IR drop and its record.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 routed levels, with macros outlined, cells in light grey and the metals in

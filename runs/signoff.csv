@@ -1,0 +1,15 @@
+name,figure,value
+ctn_slice,bench_cycles,19535
+ctn_slice,bench_samples_per_cycle,8
+ctn_slice,cell_area_um2,1998.32
+ctn_slice,core_area_um2,5694.77
+ctn_slice,die_area_um2,13225.1
+ctn_slice,excepted_endpoints,0
+ctn_slice,exceptions,4
+ctn_slice,hold_slack_ns,0.010079
+ctn_slice,period_ns,0.8889
+ctn_slice,power_mw,58.7708
+ctn_slice,setup_slack_ns,0.036173
+ctn_slice,synth_cells,10709
+ctn_slice,timed_endpoints,11434
+ctn_slice,wire_length_um,112341
