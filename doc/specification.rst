@@ -414,7 +414,7 @@ synthesis gave. The slice routes on M1 to M6.
 
 The spine runs east-west through the middle of the die. ``u_slice0`` and
 ``u_slice1`` (R0) stand above it and ``u_slice2`` and ``u_slice3`` (MX)
-below it, with a plain channel of 9.99 um between the two slices of each
+below it, with a plain channel of 9.72 um between the two slices of each
 row, so that every slice's pin edge faces the spine. The eight corner-turn
 macros stand in one row of four facing pairs, M[0][t] (MY) and M[1][t] (R0),
 and gap t holds the half select and transpose bits of sample t. The
@@ -423,7 +423,7 @@ bus leaves on its east edge. The AXI, scan, ``axi_aclk`` and reset pins lie
 on the south edge, centred on the channel between ``u_slice2`` and
 ``u_slice3``.
 
-The die is two slices and a channel wide, 358.6 um. The spine holds
+The die is two slices and a channel wide, 358.6 um, and the east slices stand on the M5 track grid. The spine holds
 22,344 um2 of macros and 2,794 um2 of placed cells, which at 56% need
 44,890 um2, or a height of 119.07 um. With two slices of 75.87 um the die is
 358.6 x 270.8 um. Top signals route to M7, and only M7 crosses a slice, so
