@@ -391,6 +391,9 @@ run).
 12 Floorplan
 ============
 
+The RTL was frozen at commit 65517aa, and the outlines below are those of the
+frozen design.
+
 12.1 Slice
 ----------
 
