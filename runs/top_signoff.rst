@@ -32,7 +32,7 @@ DRC and router violations   0, 0          0, 0
 Lines and branches          100%, 100%    >= 90%
 Mutants caught              100%, 100%    >= 85%, >= 70%
 Cells, all levels           51,130
-Die                         358.6 x 270.8 um
+Die (um)                    358.6x270.8
 ==========================  ============  ==============
 
 Figures that touch the SRAMs rest on their typical-only views and Liberty
@@ -44,8 +44,22 @@ power, so they are estimates.
 The worst drop lies inside the slices of the south row, where each slice's
 59 mW is drawn at its M6 pins and reaches the M9 pins through the top's M7
 straps. The run fed each rail at its M9 pin shapes along the die's edge,
-not at the planned bumps. The flow writes the planned bump points
-(``build/tobago_ctn/supply_sources.toml``, 189 points a rail in three bump
-rows), which the configuration does not read yet. The next run takes them
-in, and the M7 straps over the slices are to be widened where the map shows
-the drop.
+not at the planned bumps.
+
+A second run of the power and IR checks alone read the planned bump feed,
+189 points a rail along the M9 straps in three bump rows, which the flow
+writes and the configuration now includes (signoff/tobago_ctn.sources.toml).
+The drop rose to 8.47% on VDD and 7.33% on VSS, again worst inside
+``u_slice2`` and ``u_slice3``:
+
+.. code-block:: text
+
+   fail drop/VDD: 8.4687 % (at most 2.25), 59.3 mV at u_slice2 (87.156, 56.532)
+   fail drop/VSS: 7.3347 % (at most 2.25), 51.3 mV at u_slice3 (271.188, 56.819)
+   note: static, with ideal supplies: VDD at the 189 points of power.sources
+
+Fed at points on the M9 straps, the current of each slice must pass M8 and
+the M7 straps over the slice to reach its M6 pins, and that path is too
+weak. The next layout widens the M7 straps over the slices and adds M8 to
+M7 vias where the drop map shows the current, and the figure stands in the
+pending list until then.

@@ -2,7 +2,7 @@
 # tobago_ctn.toml - sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/tobago_ctn.limits.toml"
+include = ["signoff/tobago_ctn.limits.toml", "signoff/tobago_ctn.sources.toml"]
 design  = "design.json"
 
 # axi_clk is divided from core_clk by the chip's clock controller, and every
