@@ -437,7 +437,25 @@ nets over a slice run north-south. M8 and M9 carry power.
 
 A slice has M1 and M2 rails, M5 and M6 straps and M5 straps over its banks,
 and its supply pins are on M6. The top adds M7 straps over the slices, then
-M8 and M9.
+M8 and M9, whose straps are its supply pins. The following table gives the
+top's straps. Each pitch holds one VDD and one VSS strap.
+
+======  ===========  =========  =========  ==========  ====================
+Layer   Direction    Width      Spacing    Pitch       Where
+======  ===========  =========  =========  ==========  ====================
+M5      vertical     0.12 um    0.072 um   5.4 um      spine
+M5      vertical     0.12 um    0.072 um   2.16 um     over each SRAM
+M6      horizontal   0.288 um   0.096 um   5.4 um      spine
+M7      vertical     0.544 um   0.128 um   10.8 um     spine
+M7      vertical     0.544 um   0.128 um   5.4 um      over each slice
+M8      horizontal   1.6 um     1.0 um     5.2 um      die
+M9      vertical     1.6 um     1.0 um     5.2 um      die
+======  ===========  =========  =========  ==========  ====================
+
+The spine's straps stop 0.5 um from an SRAM, inside the rows' 1 um halo, so
+that the rails of the rows beside an SRAM keep their vias. M8 and M9 carry
+the current from the bump rows to the rows between them, so each is as
+dense as the kit's width and spacing rules allow at 1.6 um.
 
 The static IR limit of 3% of the supply is shared between the levels,
 because their drops add: 0.75% inside the slice and 2.25% at the top. The
@@ -446,8 +464,10 @@ At the top every slice counts with the power of its own run, its banks
 included, drawn at its M6 pins. The top is assumed to be fed at flip-chip
 bumps on a 50 um pitch for each rail, with a bump row over each SRAM row,
 and each bump is modelled as source points along the M9 straps under a
-16 um pad. This is an assumption until the chip's bump map is known. The
-slice's own check is fed where the top's M7 straps cross its M6 pins.
+16 um pad. The two rails alternate every 25 um along a row, which is centred
+on the die, and each bump sits on the nearest M9 strap of its rail. This is
+an assumption until the chip's bump map is known. The slice's own check is
+fed where the top's M7 straps cross its M6 pins.
 
 14 Budgets
 ==========

@@ -2,7 +2,7 @@
 # ctn_slice.toml - sign-off configuration of the slice
 # =============================================================================
 
-include = "signoff/ctn_slice.limits.toml"
+include = ["signoff/ctn_slice.limits.toml", "signoff/ctn_slice.sources.toml"]
 design  = "designs/ctn_slice.json"
 
 # -----------------------------------------------------------------------------

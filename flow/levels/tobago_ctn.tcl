@@ -75,8 +75,8 @@ set core_straps {
   M5 {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
   M6 {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
   M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
-  M8 {width 1.6   spacing 1.0   pitch 25.2 offset 5.0}
-  M9 {width 1.6   spacing 1.0   pitch 25.2 offset 5.0}
+  M8 {width 1.6   spacing 1.0   pitch 5.2  offset 1.0}
+  M9 {width 1.6   spacing 1.0   pitch 5.2  offset 1.0}
 }
 # Cut pitches keep the stacked vias above M6 apart as the kit's rules want.
 set core_connects {
@@ -88,23 +88,29 @@ set core_connects {
   M8 M9 0.114
 }
 
-# M5 straps over the corner-turn SRAMs; M7 straps over the slices reach
-# their M6 supply pins.
+# M5 straps over the corner-turn SRAMs reach their M4 supply pins. The core
+# straps stop half a micron from an SRAM, so that the rail of the last row
+# beside it still gets its vias. With the rows' halo of 1 um, that rail lay
+# in the grid's halo and fed a row of buffers from 38 um away (16 mV).
+# M7 straps over the slices reach their M6 supply pins at twice the core's
+# density, since these crossings carry each slice's whole current.
 set macro_grids {
   fakeram7_256x256 {
+    halo     0.5
     straps   {M5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}}
     connects {M4 M5 - M5 M6 -}
   }
   ctn_slice {
-    straps   {M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}}
+    straps   {M7 {width 0.544 spacing 0.128 pitch 5.4 offset 2.0}}
     connects {M6 M7 0.078 M7 M8 -}
   }
 }
 
 # The top is fed at flip-chip bumps, each rail's 50 um apart, in a row over
-# each SRAM row: the slices' bank rows and the corner-turn row. Each bump is
-# a row of points along its rail's M9 straps under a 16 um pad. The slice's
-# own analysis is fed where the top's M7 straps cross its M6 pins.
+# each SRAM row: the slices' bank rows and the corner-turn row. The rails
+# alternate along a row, which is centred on the die. Each bump is a row of
+# points along its rail's M9 straps under a 16 um pad. The slice's own
+# analysis is fed where the top's M7 straps cross its M6 pins.
 set bump_pitch           50.0
 set bump_pad             16.0
 set bump_point_step      2.0
