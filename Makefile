@@ -214,6 +214,28 @@ $(SLICE_DIR)/supply_sources.toml: $(TOP_DIR)/final.def flow/supply_points.py flo
 	@$(call level_env,tobago_ctn) STAGE_IN=$< $(ODB_PYTHON) flow/supply_points.py crossings $@ \
 	  > $(TOP_DIR)/logs/supply_crossings.log 2>&1 || { tail -20 $(TOP_DIR)/logs/supply_crossings.log; exit 1; }
 
+# Macro-only drop of the top's grid before placement, to compare grids in
+# seconds. Each macro draws its budget. The figures are estimates.
+$(BUILD_ROOT)/%/drop_estimate.txt: $(BUILD_ROOT)/%/3_pdn.def flow/drop_estimate.tcl flow/supply_points.py
+	@echo "estimate    $@"
+	@$(STAGE_ENV) STAGE_IN=$< $(ODB_PYTHON) flow/supply_points.py bumps $(@D)/3_pdn_sources.toml \
+	  > $(@D)/logs/drop_estimate_points.log 2>&1 || { tail -20 $(@D)/logs/drop_estimate_points.log; exit 1; }
+	$(call layout_run,flow/drop_estimate.tcl,$(@D)/3_pdn.odb,$(@D)/drop_estimate_VDD,SOURCES=$(@D)/3_pdn_sources.toml RAIL=VDD)
+	$(call layout_run,flow/drop_estimate.tcl,$(@D)/3_pdn.odb,$(@D)/drop_estimate_VSS,SOURCES=$(@D)/3_pdn_sources.toml RAIL=VSS)
+	@grep -H "Percentage drop" $(@D)/logs/drop_estimate_VDD.log $(@D)/logs/drop_estimate_VSS.log > $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Drop maps of the whole sign-off runs
+# ----------------------------------------------------------------------------
+drop_limit = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(1).limits.toml)
+
+runs/ctn_slice_drop.png: $(BUILD_ROOT)/signoff/ctn_slice/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,ctn_slice) --bin 1.5 --zoom 2
+
+runs/tobago_ctn_drop.png: $(BUILD_ROOT)/signoff/tobago_ctn/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,tobago_ctn) --bin 3 --zoom 1
+
 # ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
@@ -278,7 +300,7 @@ $(BUILD_ROOT)/%/reports/equivalence.txt: $(BUILD_ROOT)/%/equivalence.sha
 LEVELS := ctn_slice tobago_ctn
 STEPS  := synth place timing route final gds
 
-.PHONY: $(STEPS) views pictures ci ci-place clean-flow $(foreach step,$(STEPS),$(addprefix $(step)-,$(LEVELS)))
+.PHONY: $(STEPS) views pictures drop-maps estimate ci ci-place clean-flow $(foreach step,$(STEPS),$(addprefix $(step)-,$(LEVELS)))
 
 # The top is laid out with the slice's routed views, so every step of the
 # top past synthesis first takes the slice to its end.
@@ -289,6 +311,8 @@ route:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/12_detail_route.def)
 gds:    $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final.gds)
 views:  $(SLICE_DIR)/views/done
 pictures: runs/ctn_slice_layout.png runs/tobago_ctn_layout.png
+drop-maps: runs/ctn_slice_drop.png runs/tobago_ctn_drop.png
+estimate: $(TOP_DIR)/drop_estimate.txt
 final:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final.def $(BUILD_ROOT)/$(level)/final.gds \
   $(BUILD_ROOT)/$(level)/reports/final_figures.txt) $(SUPPLY_POINTS)
 
