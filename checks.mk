@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk - scan, reset, flat timing, Vt and floorplan checks
+# checks.mk - scan, reset, flat timing, Vt, floorplan and feed checks
 # ============================================================================
 
 BUILD_ROOT ?= build
@@ -29,6 +29,10 @@ TOP_DEF       ?= $(call latest,tobago_ctn,def)
 SLICE_CHAINS  ?= $(BUILD_ROOT)/ctn_slice/6_scan_stitch.chains
 TOP_CHAINS    ?= $(BUILD_ROOT)/tobago_ctn/6_scan_stitch.chains
 SLICE_LEF     ?= $(BUILD_ROOT)/ctn_slice/views/ctn_slice.lef
+
+# Feed points of the drop analyses: committed in signoff/, written again by
+# make final from the routed top.
+SOURCES_DIR   ?= signoff
 
 # Flat timing reads the routed views alone. Its estimate starts from the
 # placed layouts, before the top's clock tree.
@@ -62,10 +66,10 @@ endef
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: checks check-scan check-four-state check-flat check-vt check-channels
+.PHONY: checks check-scan check-four-state check-flat check-vt check-channels check-sources
 .PHONY: check-scan-slice check-scan-top check-four-state-rtl check-four-state-netlist check-flat-estimate
 
-checks: check-scan check-four-state check-flat check-vt check-channels
+checks: check-scan check-four-state check-flat check-vt check-channels check-sources
 
 check-scan: check-scan-slice check-scan-top
 
@@ -102,6 +106,17 @@ check-channels:
 	  --max-channel $(CHANNEL_MAX_UM) > $(CHECKS_DIR)/floorplan.txt; status=$$?; cat $(CHECKS_DIR)/floorplan.txt; \
 	  exit $$status
 
+# The committed feed points must be those of the routed grid.
+check-sources:
+	@mkdir -p $(CHECKS_DIR)
+	@for level in ctn_slice tobago_ctn; do \
+	  if cmp -s $(BUILD_ROOT)/$$level/supply_sources.toml $(SOURCES_DIR)/$$level.sources.toml; then \
+	    echo "PASS $$level feed points match the routed grid"; \
+	  else \
+	    echo "FAIL $$level feed points differ from the routed grid, or a file is missing"; \
+	  fi; \
+	done > $(CHECKS_DIR)/sources.txt; cat $(CHECKS_DIR)/sources.txt; ! grep -q '^FAIL' $(CHECKS_DIR)/sources.txt
+
 # ----------------------------------------------------------------------------
 # Faulty inputs
 # ----------------------------------------------------------------------------
@@ -135,4 +150,10 @@ checks-faults:
 	$(PYTHON) tests/cases/channels_wide.py $(TOP_DEF) $(FAULTS_DIR)/channels_wide.def
 	! $(CHECK_MAKE) check-channels TOP_DEF=$(FAULTS_DIR)/channels_wide.def
 	test $$(grep -c '^FAIL channel' $(FAULTS_DIR)/floorplan.txt) -eq 2
+	mkdir -p $(FAULTS_DIR)/sources
+	cp $(SOURCES_DIR)/ctn_slice.sources.toml $(FAULTS_DIR)/sources/
+	sed '0,/"M9", [0-9]/s/"M9", \([0-9]\)/"M9", 1\1/' $(SOURCES_DIR)/tobago_ctn.sources.toml > $(FAULTS_DIR)/sources/tobago_ctn.sources.toml
+	! $(CHECK_MAKE) check-sources SOURCES_DIR=$(FAULTS_DIR)/sources
+	grep -q '^FAIL tobago_ctn' $(FAULTS_DIR)/sources.txt
+	grep -q '^PASS ctn_slice' $(FAULTS_DIR)/sources.txt
 	@echo "every check failed on its faulty input"
