@@ -7,6 +7,7 @@
     "rtl/sram_256x256.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_bypass.sv",
     "rtl/rsqrt.sv",
     "rtl/stat_banks.sv",
     "rtl/norm_lane.sv",

@@ -28,6 +28,7 @@
     "files": [
       "rtl/sram_256x256.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_bypass.sv",
       "rtl/ctn_input.sv",
       "rtl/ctn_fanout.sv",
       "rtl/ctn_pack.sv",

@@ -344,7 +344,10 @@ its domain, and every synchronous reset, every ready mask and every clock
 gate enable is driven from the second, so that the assertion is clocked too.
 The core reset reaches the slices through one more register in the top and
 one in the slice. In ``test_mode`` the synchronized resets are replaced by
-their ports.
+their ports, through ``reset_bypass``, an AND-OR kit cell and an inverter.
+Built from cells, the selection gives the raw reset no timing arc while
+``test_mode`` is held at 0, so that sign-off's crossing check can see that
+the raw reset reaches only its synchronizer.
 
 Every flop other than the synchronizers has a synchronous reset or none,
 because the kit's scan flops have no asynchronous reset. Because a
@@ -391,8 +394,10 @@ run).
 12 Floorplan
 ============
 
-The RTL was frozen at commit 65517aa, and the outlines below are those of the
-frozen design.
+The RTL was frozen at commit 65517aa. One change followed, called for by
+sign-off's crossing check: the test-mode bypass of the resets moved into
+``reset_bypass`` (section 9). It adds four cells to the top and leaves the
+slice unchanged. The outlines below are those of the frozen design.
 
 12.1 Slice
 ----------

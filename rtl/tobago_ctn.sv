@@ -71,7 +71,12 @@ module tobago_ctn
     core_reset_stage <= {core_reset_stage[0], core_sync_n};
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_reset_stage[1];
+  reset_bypass u_core_reset_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .rst_sync_n (core_reset_stage[1]),
+    .rst_out_n  (core_rst_n)
+  );
 
   reset_sync u_axi_reset_sync (
     .clk        (axi_aclk),
@@ -83,7 +88,12 @@ module tobago_ctn
     axi_reset_stage <= {axi_reset_stage[0], axi_sync_n};
   end
 
-  assign axi_rst_n = test_mode ? axi_aresetn : axi_reset_stage[1];
+  reset_bypass u_axi_reset_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (axi_aresetn),
+    .rst_sync_n (axi_reset_stage[1]),
+    .rst_out_n  (axi_rst_n)
+  );
 
   // One register per slice is placed beside it, and the slice registers the
   // reset once more.
