@@ -234,7 +234,7 @@ runs/ctn_slice_drop.png: $(BUILD_ROOT)/signoff/ctn_slice/ir/VDD.voltage.csv scri
 	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,ctn_slice) --bin 1.5 --zoom 2
 
 runs/tobago_ctn_drop.png: $(BUILD_ROOT)/signoff/tobago_ctn/ir/VDD.voltage.csv scripts/drop_map.py
-	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,tobago_ctn) --bin 3 --zoom 1
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,tobago_ctn) --bin 1.5 --zoom 1
 
 # ----------------------------------------------------------------------------
 # Layout pictures

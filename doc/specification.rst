@@ -394,10 +394,11 @@ run).
 12 Floorplan
 ============
 
-The RTL was frozen at commit 65517aa. One change followed, called for by
-sign-off's crossing check: the test-mode bypass of the resets moved into
-``reset_bypass`` (section 9). It adds four cells to the top and leaves the
-slice unchanged. The outlines below are those of the frozen design.
+The RTL was first frozen at commit 65517aa. One change followed, called
+for by sign-off's crossing check: the test-mode bypass of the resets moved
+into ``reset_bypass`` (section 9), which leaves the slice unchanged. The
+RTL is frozen at commit 3128834, and the outlines below are those of the
+frozen design.
 
 12.1 Slice
 ----------

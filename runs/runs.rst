@@ -28,6 +28,8 @@ Pins clear of straps   ``tobago_ctn``  global route   +12.2     0.0       +9.9  
 Estimates untuned      ``tobago_ctn``  routed         +10.2     0.0       +2.7           0         0         3,430.4
 First route            ``ctn_slice``   routed         +28.0     0.0       +10.1          0         0         1,998.3
 First route            ``tobago_ctn``  routed         +47.0     0.0       +13.7          0         0         3,107.0
+Bump grid              ``tobago_ctn``  routed         +55.7     0.0       +12.4          0         0         3,198.2
+Reset bypass           ``tobago_ctn``  routed         +25.3     0.0       +12.1          0         0         3,163.8
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -41,7 +43,12 @@ alone" to "First route", and the routed results with sign-off's figures.
 
 The records "First sign-off of the slice" and "First sign-off of the top"
 give the whole sign-off runs of the routed levels. The slice signed off
-(SIGNOFF PASS), and the top failed only its IR drop and its record.
+(SIGNOFF PASS), and the top failed only its IR drop and its record. The
+record "Power grid for the planned bump feed" gives the grid study and the
+layout of the "Bump grid" row, which met the top's IR limit. The record of
+the top's sign-off also gives the crossing check that the newer sign-off
+command made, the reset bypass of the "Reset bypass" row that it called
+for, and the whole runs of both levels on that layout.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 routed levels, with macros outlined, cells in light grey and the metals in

@@ -13,3 +13,18 @@ ctn_slice,setup_slack_ns,0.036173
 ctn_slice,synth_cells,10709
 ctn_slice,timed_endpoints,11434
 ctn_slice,wire_length_um,112341
+tobago_ctn,bench_cycles,19535
+tobago_ctn,bench_samples_per_cycle,8
+tobago_ctn,cell_area_um2,3163.82
+tobago_ctn,core_area_um2,41925.6
+tobago_ctn,die_area_um2,97116.3
+tobago_ctn,excepted_endpoints,16
+tobago_ctn,exceptions,8
+tobago_ctn,hold_slack_ns,0.012088
+tobago_ctn,max_delays_ns,0.8889
+tobago_ctn,period_ns,0.8889
+tobago_ctn,power_mw,359.878
+tobago_ctn,setup_slack_ns,0.02226
+tobago_ctn,synth_cells,8255
+tobago_ctn,timed_endpoints,19790
+tobago_ctn,wire_length_um,401156

@@ -63,3 +63,64 @@ the M7 straps over the slice to reach its M6 pins, and that path is too
 weak. The next layout widens the M7 straps over the slices and adds M8 to
 M7 vias where the drop map shows the current, and the figure stands in the
 pending list until then.
+
+4. Second whole run
+===================
+
+The layout of the record "Power grid for the planned bump feed" passed the
+IR check, and a second whole run was made on it with the newer sign-off
+command (1.6d). It passed every check but one:
+
+.. code-block:: text
+
+   FAIL  crossings    1 of 2 items passed
+           fail unlisted/func: 386 crossings with no [[crossing]] entry:
+           axi_aresetn (asynchronous) to u_axi_reset_sync.u_stage3 (core_clk),
+           rst_n (asynchronous) to u_tile_reader.tile_valid (core_clk)
+
+The first routed top, rebuilt from its commit, failed the same way, so the
+newer command asks for what the older one did not. Two of the crossings are
+the reset synchronizers, which the configuration now lists. The rest come
+from the core reset's test-mode bypass, which synthesis had built as an
+OA222 cell with a consensus term:
+
+.. code-block:: text
+
+   OA222x2_ASAP7_75t_L _11352_ (.A1(_06576_), .A2(rst_n), .B1(test_mode),
+     .B2(_06577_), .C1(rst_n), .C2(_06577_))
+
+With ``test_mode`` at 0 the output equals the synchronized reset, but the
+term on C1 keeps an arc from ``rst_n`` that case analysis cannot block.
+The bypass is now ``reset_bypass``, an AND-OR cell and an inverter of the
+kit, which case analysis does block. That RTL change is the only one after
+the freeze.
+
+5. Third whole run
+==================
+
+A whole run with ``--record`` on the rebuilt top passed every check but
+``levels``, which read the slice's last report from before the change and
+found ``rtl/tobago_ctn.sv`` changed since. The slice's bench reads the top's
+RTL, so a whole slice run was made, and it gave SIGNOFF PASS. A run of
+``levels`` alone then passed. The following table gives the figures of the
+third run.
+
+==========================  ============  ==============
+Figure                      Value         Limit
+==========================  ============  ==============
+Setup slack, SS             +22.3 ps      >= 0
+Hold slack, FF              +12.1 ps      >= 0
+Clock slew at TT            39.4 ps       <= 60 ps
+Static IR drop              1.95%         <= 2.25%
+Power (workload)            359.9 mW
+DRC and router violations   0, 0          0, 0
+Lines and branches          100%, 100%    >= 90%
+Mutants caught              100%, 100%    >= 85%, >= 70%
+Cells, top                  8,245         <= 36,000
+Die (um)                    358.6x270.8
+==========================  ============  ==============
+
+The worst setup path runs from the ``tile_ready`` port to
+``u_tile_reader.drain_quad[3]``. Its slack was +74.2 ps on the layout
+before the change, so it moves with placement and is watched in later
+runs.
