@@ -53,6 +53,10 @@ level. Software recovers such entries as follows:
 ==========
 
 The block is a hard macro of 358.6 x 270.8 um that routes signals to M7 and
-power on M8 and M9. Its supply is assumed to come from flip-chip bumps on a
-50 um pitch for each rail, with a bump row over each SRAM row, until the
-chip's bump map is known.
+power on M8 and M9. Its supply pins are the M9 straps, 1.6 um wide on a
+5.2 um pitch with VDD and VSS alternating. Its supply is assumed to come
+from flip-chip bumps on a 50 um pitch for each rail, in rows at y = 21.03,
+135.41 and 249.78 um over the SRAM rows, the rails alternating every 25 um
+in a row centred on the block, until the chip's bump map is known. The
+static drop of 1.95% at the top and 0.30% in the slices holds for that
+feed, and a bump map with fewer or farther bumps must be checked again.

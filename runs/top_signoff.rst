@@ -124,3 +124,27 @@ The worst setup path runs from the ``tile_ready`` port to
 ``u_tile_reader.drain_quad[3]``. Its slack was +74.2 ps on the layout
 before the change, so it moves with placement and is watched in later
 runs.
+
+6. Sign-off from a clean checkout
+=================================
+
+``make signoff`` was run in a fresh clone of commit 168f033 with an empty
+build folder and an empty HOME. It rebuilt both levels from the RTL to GDS
+and their views, ran the whole sign-off of the slice and then of the top,
+and then the own checks, in 37 minutes. Both levels signed off, with the
+same figures as the runs above:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tobago_ctn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan shift ctn_slice: 4 of 4 chains shift, PASS
+   scan shift tobago_ctn: 24 of 24 chains shift, PASS
+   PASS four-state: FOUR STATE PASS: 8 control outputs known in every checked cycle
+   PASS flat timing
+   SLVT share at most 32% of each level's cells: PASS
+   floorplan figures: PASS
+   PASS tobago_ctn feed points match the routed grid
+
+The SRAM figures in these runs rest on typical-only views and Liberty
+power, so timing into the SRAMs, power and IR drop are estimates.
