@@ -217,3 +217,75 @@ After a core reset the input expects ``det_sof``, and every word without it
 is discarded until one arrives. A reset of one domain alone leaves the other
 domain's registers unchanged. A transfer in the first cycle after a reset
 ends is handled like any other.
+
+5 Slice ports
+=============
+
+The slice ``ctn_slice`` is handed over as a hardened block, so its own ports
+are specified here. Every port is synchronous to ``clk``. The top drives
+them as section 3 of the specification describes, and a slice used alone
+must be driven by the same rules.
+
+5.1 Ports
+---------
+
+The ports of the slice are listed below. Lane l (0 or 1) uses bits
+16l + 15 to 16l of ``in_power`` and 8l + 7 to 8l of ``out_code``.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Function
+==================  ===  =====  ==============================================
+``clk``             in   1      core clock
+``rst_n``           in   1      synchronous reset, active low
+``in_valid``        in   1      one sample for each lane
+``in_power``        in   32     the lanes' powers
+``in_entry``        in   10     statistics index of both samples
+``out_valid``       out  1      one code for each lane
+``out_code``        out  16     the lanes' codes, two's complement
+``out_clip``        out  2      the lane's sample is clipped
+``cfg_run``         in   1      run bit
+``cfg_shift``       in   4      EWMA shift k
+``cfg_clip``        in   7      clip level C
+``st_req``          in   1      statistics access, one cycle
+``st_write``        in   1      1 for a write, 0 for a read
+``st_addr``         in   11     lane in bit 10, index in bits 9 to 0
+``st_wdata``        in   64     entry to write
+``st_rdata``        out  64     entry read
+``st_done``         out  1      access complete, one cycle
+``scan_en``         in   1      scan shift enable
+``test_mode``       in   1      test mode
+``scan_in``         in   4      scan chain inputs
+``scan_out``        out  4      scan chain outputs
+==================  ===  =====  ==============================================
+
+5.2 Timing at the ports
+-----------------------
+
+``rst_n``, ``cfg_run``, ``cfg_shift`` and ``cfg_clip`` pass one register
+before they act, so a reset takes effect in the cycle after ``rst_n`` is
+sampled low, and one cycle of it clears the slice's control state. The
+statistics entries are not cleared. ``out_valid``, ``out_code``
+and ``out_clip`` follow ``in_valid`` by 7 cycles, and the statistics of a
+sample are written back 11 cycles after ``in_valid``. Consecutive samples
+must use consecutive entries, and ``in_valid`` must be low for at least
+12 cycles before a break in that sequence.
+
+5.3 Statistics access
+---------------------
+
+An access is a request of one cycle on ``st_req`` with ``st_write``,
+``st_addr`` and ``st_wdata``. ``st_done`` is high for one cycle exactly
+3 cycles later, and for a read ``st_rdata`` then holds the entry and keeps
+it until the next read is completed. A request may be given in every cycle.
+
+An access is taken only while the run bit, as registered in the slice, is
+clear, and only while no sample is in the lanes. A request while the
+registered run bit is set has no effect: a write leaves the entry
+unchanged, a read leaves ``st_rdata`` unchanged, and ``st_done`` still
+follows. The outcome of a request while the run bit is clear and samples
+are still in the lanes is not specified, and the top never gives one.
+
+A reset ends every access in flight. No ``st_done`` is given for a request
+whose ``st_done`` would fall after the cycle in which the reset takes
+effect, and a write made so may or may not take effect. A request while
+the reset acts has no effect.
