@@ -140,6 +140,10 @@ with ``tile_last`` that is accepted. They wrap at 2^32 and are cleared only
 by a core reset. Zero-code positions written after a framing error are not
 counted.
 
+After the late change (Tobago-CTN design specification, section 11), a
+clipped sample appears in its tile as the zero code, CLIPPED still counts
+it, and its statistics entry reads back as it was before the sample.
+
 STATUS.IDLE is 1 when the run bit is clear and no sample is in the lanes
 or on its way to them. FRAME_ERR is set by either kind of framing error
 (Tobago-CTN design specification, section 7.2). If a framing error and a
@@ -266,7 +270,9 @@ before they act, so a reset takes effect in the cycle after ``rst_n`` is
 sampled low, and one cycle of it clears the slice's control state. The
 statistics entries are not cleared. ``out_valid``, ``out_code``
 and ``out_clip`` follow ``in_valid`` by 7 cycles, and the statistics of a
-sample are written back 11 cycles after ``in_valid``. Consecutive samples
+sample are written back 11 cycles after ``in_valid``. After the late change
+a clipped sample gives 0 on ``out_code`` with ``out_clip`` set, and its
+entry is not written. Consecutive samples
 must use consecutive entries, and ``in_valid`` must be low for at least
 12 cycles before a break in that sequence.
 

@@ -384,12 +384,46 @@ synchronizer stage, and the synchronizer flops are not scanned.
 11 Late change
 ==============
 
-After the design is closed, samples whose code is clipped will become the
-zero code and will not update their statistics. An entry whose samples all
-clip is then never updated again: for example a constant channel whose
-variance has reached zero, or a step in level beyond the clip level. The
-integration notes give the recovery (clear run, preload the entries, set
-run).
+The late change is taken as an ECO on the closed databases. In the design
+after it, a clipped sample gives the zero code and leaves its statistics
+entry unchanged. Sections 4.3 and 4.4 otherwise hold as written.
+
+A sample is clipped when R > C or R < -C in step 4 of section 4.3, that is
+when its normalized magnitude exceeds the clip level. A sample with R equal
+to C or -C is not clipped and keeps its code. The table below gives what a
+sample shows before and after the change.
+
+======================  ======================  ==============================
+Item                    Closed design           After the late change
+======================  ======================  ==============================
+Code of a clipped       C or -C                 0
+sample
+Code of any other       R                       R
+sample
+``out_clip``            1 for a clipped sample  1 for a clipped sample
+CLIPPED counter         counts clipped samples  counts clipped samples
+Entry after a clipped   updated by section 4.4  unchanged: mean, variance and
+sample                                          scale keep their old values
+Entry after any other   updated by section 4.4  updated by section 4.4
+sample
+======================  ======================  ==============================
+
+The lane still computes the update of a clipped sample, but its write to
+the bank is not made. The clip flag that leaves the lane at L6 is carried
+to L10 beside the banks, where it gates the write enable, and the code is
+set to zero as it enters the output register at L6.
+
+An entry whose samples all clip is then never updated again. A constant
+channel at a shift of 0 drives its variance to zero in a single sample, and
+at zero variance every sample that differs from M_r clips, so the entry
+stays frozen at the first different power. At larger shifts the variance
+of a constant channel settles at a floor instead, where the rounding of
+section 4.4 leaves it: 2^-9 count^2 at a shift of 8, where every sample
+that differs from M_r clips, and 0.25 count^2 at a shift of 15, where a
+sample 4 counts from M_r clips at a clip level of 96. A step in level
+beyond the clip level freezes the entry in the same way, since every later
+sample is measured against the old mean and scale. The integration notes
+give the recovery (clear run, preload the entries, set run).
 
 12 Floorplan
 ============
