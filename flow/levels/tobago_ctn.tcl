@@ -125,10 +125,16 @@ set place_density        0.62
 # The tile output register, its gate and the flags beside it stay in the
 # east pair gap and the strips round it. Spread along the spine, the gate
 # needed a deep tree and reached tile_ready's late edge 270 ps early.
+# The drain counters and buffer flags join them, since each takes
+# tile_ready into its enable. Left to the placer, they sat 190 um west
+# with the word select that they drive, and tile_ready's wire to them cost
+# the top its margin.
 set placement_regions {
   tile_output {
     {302.0 76.87 358.614 193.94}
-    {u_tile_reader.tile_data* u_tile_reader.u_output_gate.u_icg u_tile_reader.tile_valid* u_tile_reader.tile_last*}
+    {u_tile_reader.tile_data* u_tile_reader.u_output_gate.u_icg u_tile_reader.tile_valid* u_tile_reader.tile_last*
+     u_tile_reader.drain_word* u_tile_reader.drain_buffer* u_tile_reader.drain_quad* u_tile_reader.buffer_full*
+     u_tile_reader.tile_sent*}
   }
 }
 set min_routing_layer    M1
