@@ -247,6 +247,9 @@ runs/ctn_slice_layout.png: $(SLICE_DIR)/final.def scripts/layout_picture.py
 runs/tobago_ctn_layout.png: $(TOP_DIR)/final.def $(SLICE_DIR)/views/done scripts/layout_picture.py
 	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(SLICE_DIR)/views/ctn_slice.lef
 
+runs/tobago_ctn_grid.png: $(TOP_DIR)/final.def $(SLICE_DIR)/views/done scripts/layout_picture.py
+	$(PICTURE) $< $@ --grid --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(SLICE_DIR)/views/ctn_slice.lef
+
 # ----------------------------------------------------------------------------
 # Reports of a placed level and views of a routed one
 # ----------------------------------------------------------------------------
@@ -374,3 +377,8 @@ check-selftest-route: $(SLICE_DIR)/10_tree_repair.def
 	! REPORT=$(SELFTEST_DIR)/reports/congestion.rpt $(LAYOUT_TOOL) tests/cases/check_congestion.tcl \
 	  > $(SELFTEST_DIR)/logs/check_congestion.log 2>&1
 	grep "global-route edges overflow" $(SELFTEST_DIR)/logs/check_congestion.log
+
+# ----------------------------------------------------------------------------
+# Late change
+# ----------------------------------------------------------------------------
+include eco/eco.mk

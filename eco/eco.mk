@@ -30,3 +30,107 @@ $(ECO_SRC)/done: $(ECO_DIR)/src.sha
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/done
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+# The edit is planned on the closed slice's DEF and made on its database.
+# Every later step is the frozen flow's own, in a folder of the ECO.
+ECO_SLICE := $(BUILD_ROOT)/ctn_slice_eco
+
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_SLICE)/%: STAGE_ENV = $(call level_env,ctn_slice) BUILD_DIR=$(ECO_SLICE) RTL_FILES="$(ECO_RTL_FILES)"
+
+ECO_SLICE_COMMON := flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/ctn_slice.tcl \
+  constraints/ctn_slice.sdc $(ESTIMATES)
+
+$(ECO_SLICE)/edit.sha: $(SLICE_DIR)/final.def FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@$(STAMP) $@ $< $(SLICE_DIR)/final.odb eco/slice_plan.py eco/slice_edit.tcl flow/layout_db.py flow/settings.py $(ECO_SLICE_COMMON)
+
+$(ECO_SLICE)/2_edit.def: $(ECO_SLICE)/edit.sha
+	@echo "eco plan    $(@D)/1_plan.tcl"
+	@$(STAGE_ENV) STAGE_IN=$(SLICE_DIR)/final.def STAGE_OUT=$(@D)/1_plan $(ODB_PYTHON) eco/slice_plan.py \
+	  > $(@D)/logs/1_plan.log 2>&1 || { tail -20 $(@D)/logs/1_plan.log; exit 1; }
+	@grep "^lane" $(@D)/logs/1_plan.log
+	$(call layout_run,eco/slice_edit.tcl,$(SLICE_DIR)/final.odb,$(@D)/2_edit,PLAN=$(@D)/1_plan.tcl CORNERS="slow fast")
+
+$(ECO_SLICE)/final.sha: $(ECO_SLICE)/2_edit.def FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(ECO_SLICE_COMMON)
+
+$(ECO_SLICE)/final.def: $(ECO_SLICE)/final.sha
+	$(call layout_run,flow/final.tcl,$(@D)/2_edit.odb,$(@D)/final)
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def
+	$(call layout_run,tools/gds.tcl,$(@D)/final.odb,$(@D)/final,GDS_CELLS="$(ctn_slice_GDS_CELLS)" GDS_ARGS="$(GDS_ARGS)")
+
+$(ECO_SLICE)/reports/final_figures.txt: $(ECO_SLICE)/final.def
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_slow,CORNERS=slow)
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_typical,CORNERS=typical)
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_fast,CORNERS=fast)
+	@cat $(@D)/final_figures_slow.txt $(@D)/final_figures_typical.txt $(@D)/final_figures_fast.txt > $@
+
+$(ECO_SLICE)/views/done: $(ECO_SLICE)/final.def
+	@mkdir -p $(@D)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow ABSTRACT_ARGS="$(ABSTRACT_ARGS)")
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
+	@$(PYTHON) flow/abstract.py $(@D)/ctn_slice_abstract.lef $(@D)/ctn_slice.lef
+	touch $@
+
+# The patched RTL, synthesized for the equivalence checks, and the own
+# proof of the routed netlist against it
+$(ECO_SLICE)/synth.v: $(ECO_SRC)/done tools/synth.tcl constraints/ctn_slice.sdc flow/levels/ctn_slice.tcl
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(call synth_run,$(@D))
+
+$(ECO_SLICE)/reports/equivalence.txt: $(ECO_SLICE)/final.def $(ECO_SRC)/done tools/equivalence.py
+	$(call equivalence_run,$(@D)/../final.v,$(@D)/../equivalence)
+
+.PHONY: eco-slice
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/reports/final_figures.txt $(ECO_SLICE)/views/done \
+  $(ECO_SLICE)/synth.v
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# The closed top takes the new slice views from its DEF. Its netlist and
+# wires stay unless its own timing with those views needs a repair.
+ECO_TOP := $(BUILD_ROOT)/tobago_ctn_eco
+ECO_SLICE_VIEWS := $(ECO_SLICE)/views/ctn_slice.lef $(ECO_SLICE)/views/ctn_slice_slow.lib \
+  $(ECO_SLICE)/views/ctn_slice_typical.lib $(ECO_SLICE)/views/ctn_slice_fast.lib
+ECO_TOP_COMMON := flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/tobago_ctn.tcl \
+  constraints/tobago_ctn.sdc $(ESTIMATES) $(ECO_SLICE_VIEWS)
+
+$(ECO_TOP)/%: STAGE_ENV = $(call level_env,tobago_ctn) BUILD_DIR=$(ECO_TOP) \
+  MACRO_LEFS="$(subst $(SLICE_DIR)/,$(ECO_SLICE)/,$(tobago_ctn_MACRO_LEFS))" \
+  MACRO_LIBS_SLOW="$(subst $(SLICE_DIR)/,$(ECO_SLICE)/,$(tobago_ctn_MACRO_LIBS_SLOW))" \
+  MACRO_LIBS_FAST="$(subst $(SLICE_DIR)/,$(ECO_SLICE)/,$(tobago_ctn_MACRO_LIBS_FAST))" \
+  MACRO_LIBS_TYPICAL="$(subst $(SLICE_DIR)/,$(ECO_SLICE)/,$(tobago_ctn_MACRO_LIBS_TYPICAL))"
+
+$(ECO_TOP)/edit.sha: $(TOP_DIR)/final.def $(ECO_SLICE)/views/done FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@$(STAMP) $@ $< eco/top_edit.tcl $(ECO_TOP_COMMON)
+
+$(ECO_TOP)/1_edit.def: $(ECO_TOP)/edit.sha
+	$(call layout_run,eco/top_edit.tcl,$(TOP_DIR)/final.def,$(@D)/1_edit,CORNERS="slow fast")
+
+$(ECO_TOP)/final.sha: $(ECO_TOP)/1_edit.def FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(ECO_TOP_COMMON)
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/final.sha
+	$(call layout_run,flow/final.tcl,$(@D)/1_edit.odb,$(@D)/final)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds
+	$(call layout_run,tools/gds.tcl,$(@D)/final.odb,$(@D)/final,GDS_CELLS="$(KIT_GDS) $(ECO_SLICE)/final.gds" GDS_ARGS="$(GDS_ARGS)")
+
+$(ECO_TOP)/reports/final_figures.txt: $(ECO_TOP)/final.def
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_slow,CORNERS=slow)
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_typical,CORNERS=typical)
+	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_fast,CORNERS=fast)
+	@cat $(@D)/final_figures_slow.txt $(@D)/final_figures_typical.txt $(@D)/final_figures_fast.txt > $@
+
+.PHONY: eco-top eco
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/final_figures.txt
+eco: eco-slice eco-top
