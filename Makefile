@@ -313,7 +313,7 @@ timing: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/reports/place_figures.t
 route:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/12_detail_route.def)
 gds:    $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final.gds)
 views:  $(SLICE_DIR)/views/done
-pictures: runs/ctn_slice_layout.png runs/tobago_ctn_layout.png
+pictures: runs/ctn_slice_layout.png runs/tobago_ctn_layout.png runs/tobago_ctn_grid.png
 drop-maps: runs/ctn_slice_drop.png runs/tobago_ctn_drop.png
 estimate: $(TOP_DIR)/drop_estimate.txt
 final:  $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/final.def $(BUILD_ROOT)/$(level)/final.gds \
