@@ -134,3 +134,20 @@ $(ECO_TOP)/reports/final_figures.txt: $(ECO_TOP)/final.def
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/final_figures.txt
 eco: eco-slice eco-top
+
+# ----------------------------------------------------------------------------
+# Own checks of the layouts after the late change
+# ----------------------------------------------------------------------------
+# The scan chains and the feed points are the closed layouts', which the
+# late change keeps.
+ECO_CHECKS_DIR := $(BUILD_ROOT)/checks_eco
+
+.PHONY: eco-checks
+eco-checks: eco
+	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SLICE_NETLIST=$(ECO_SLICE)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
+	  SLICE_DEF=$(ECO_SLICE)/final.def TOP_DEF=$(ECO_TOP)/final.def SLICE_LEF=$(ECO_SLICE)/views/ctn_slice.lef \
+	  FOUR_STATE_RTL=$(ECO_SRC)/rtl \
+	  FLAT_ARGS="--top-netlist $(ECO_TOP)/final.v --slice-netlist $(ECO_SLICE)/final.v \
+	    --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef" \
+	  checks
