@@ -37,31 +37,22 @@ ci-early: $(BUILD_ROOT)/ctn_slice/8_detail_place.def $(BUILD_ROOT)/tobago_ctn/sy
 CI_TARGETS += model-check ci-bench ci-early
 
 # ----------------------------------------------------------------------------
-# Hand-off views and sign-off of every level
+# Sign-off of every level
 # ----------------------------------------------------------------------------
+# The hand-off set is that of the design after the late change (eco/eco.mk).
 .DEFAULT_GOAL := handoff
 
-HANDOFF_DIR := $(BUILD_ROOT)/handoff
-HANDOFF_LEVELS := ctn_slice tobago_ctn
+.PHONY: signoff
 
-.PHONY: handoff signoff
-
-# GDS, LEF, Liberty of three corners, netlist, SPEF and SDC of each level
-handoff: final $(foreach level,$(HANDOFF_LEVELS),$(BUILD_ROOT)/$(level)/views/done)
-	@mkdir -p $(HANDOFF_DIR)
-	@for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD_ROOT)/$$level/final.gds $(BUILD_ROOT)/$$level/final.v $(BUILD_ROOT)/$$level/final.spef \
-	    $(BUILD_ROOT)/$$level/views/$$level.lef $(BUILD_ROOT)/$$level/views/$${level}_*.lib \
-	    constraints/$$level.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
-	@echo "hand-off views in $(HANDOFF_DIR)"
-
-# Every level from its sources to GDS, the sign-off command at each level,
-# then the own checks. Each verdict is printed, and any failure fails.
+# Every level of the closed design and of the late change from its sources
+# to GDS, the sign-off command at each, then the own checks of both. Each
+# verdict is printed, and any failure fails.
 signoff: handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/ctn_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/tobago_ctn.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/ctn_slice_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/tobago_ctn_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status

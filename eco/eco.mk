@@ -131,6 +131,14 @@ $(ECO_TOP)/reports/final_figures.txt: $(ECO_TOP)/final.def
 	$(call layout_run,flow/report_final.tcl,$(@D)/../final.odb,$(@D)/../final_fast,CORNERS=fast)
 	@cat $(@D)/final_figures_slow.txt $(@D)/final_figures_typical.txt $(@D)/final_figures_fast.txt > $@
 
+$(ECO_TOP)/views/done: $(ECO_TOP)/final.def
+	@mkdir -p $(@D)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow ABSTRACT_ARGS="$(ABSTRACT_ARGS)")
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
+	@$(PYTHON) flow/abstract.py $(@D)/tobago_ctn_abstract.lef $(@D)/tobago_ctn.lef
+	touch $@
+
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/final_figures.txt
 eco: eco-slice eco-top
@@ -151,3 +159,46 @@ eco-checks: eco
 	  FLAT_ARGS="--top-netlist $(ECO_TOP)/final.v --slice-netlist $(ECO_SLICE)/final.v \
 	    --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef" \
 	  checks
+
+# ----------------------------------------------------------------------------
+# Hand-off set of the design after the late change
+# ----------------------------------------------------------------------------
+# Each level's GDS, abstract, Liberty of three corners, netlist, SPEF, SDC of
+# each mode and database, the slice's pin order and budgets, and the flat
+# timing reports.
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
+SDC_MODES   := func shift
+
+$(ECO_SLICE)/sdc/%.sdc: $(ECO_SLICE)/final.def flow/write_sdc.tcl constraints/ctn_slice.sdc
+	@mkdir -p $(@D)/logs
+	$(call layout_run,flow/write_sdc.tcl,$(ECO_SLICE)/final.odb,$(@D)/$*,MODE=$*)
+
+$(ECO_TOP)/sdc/%.sdc: $(ECO_TOP)/final.def flow/write_sdc.tcl constraints/tobago_ctn.sdc
+	@mkdir -p $(@D)/logs
+	$(call layout_run,flow/write_sdc.tcl,$(ECO_TOP)/final.odb,$(@D)/$*,MODE=$*)
+
+doc/slice_pins.rst: $(ECO_SLICE)/final.def signoff/ctn_slice.common.toml scripts/slice_pins.py
+	$(PYTHON) scripts/slice_pins.py $< signoff/ctn_slice.common.toml $@
+
+# $(call handoff_level,LEVEL,DIR)
+define handoff_level
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(2)/final.odb $(HANDOFF_DIR)/$(1)/$(1).odb
+	cp $(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_typical.lib $(2)/views/$(1)_fast.lib \
+	  $(HANDOFF_DIR)/$(1)/
+	for mode in $(SDC_MODES); do cp $(2)/sdc/$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc || exit 1; done
+endef
+
+.PHONY: handoff
+handoff: eco-checks $(ECO_SLICE)/views/done $(ECO_TOP)/views/done doc/slice_pins.rst \
+  $(foreach mode,$(SDC_MODES),$(ECO_SLICE)/sdc/$(mode).sdc $(ECO_TOP)/sdc/$(mode).sdc)
+	@rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,ctn_slice,$(ECO_SLICE))
+	$(call handoff_level,tobago_ctn,$(ECO_TOP))
+	cp doc/slice_pins.rst $(HANDOFF_DIR)/ctn_slice/
+	@mkdir -p $(HANDOFF_DIR)/flat_timing
+	cp $(ECO_CHECKS_DIR)/flat/reports/*.txt $(HANDOFF_DIR)/flat_timing/
+	@echo "hand-off set in $(HANDOFF_DIR)"
