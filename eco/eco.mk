@@ -151,7 +151,7 @@ eco: eco-slice eco-top
 ECO_CHECKS_DIR := $(BUILD_ROOT)/checks_eco
 
 .PHONY: eco-checks
-eco-checks: eco
+eco-checks: eco $(ECO_SLICE)/reports/equivalence.txt
 	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SLICE_NETLIST=$(ECO_SLICE)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
 	  SLICE_DEF=$(ECO_SLICE)/final.def TOP_DEF=$(ECO_TOP)/final.def SLICE_LEF=$(ECO_SLICE)/views/ctn_slice.lef \
