@@ -72,7 +72,8 @@
       "+test=tracking",
       "+test=clip",
       "+test=vectors",
-      "+test=stream"
+      "+test=stream",
+      "+test=clears"
     ]
   },
   "spec": "doc/specification.rst",

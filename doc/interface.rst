@@ -149,6 +149,14 @@ or on its way to them. FRAME_ERR is set by either kind of framing error
 (Tobago-CTN design specification, section 7.2). If a framing error and a
 write of 1 to FRAME_ERR fall in one cycle, the bit stays set.
 
+At the ports, that cycle is found as follows. Take a write of 1 to
+FRAME_ERR whose address and data are given together, and count ``clk``
+edges from the edge that takes them. A word that makes a framing error,
+accepted on the detector input while no other word waits in the input,
+falls in the same cycle as the clear when it is taken 3 edges later. A
+framing error from a word taken earlier is cleared, and one from a word
+taken at that edge or later leaves the bit set.
+
 A new ALPHA or CLIP value applies to every word that enters the lanes at
 least four cycles after the write response. Words already in the lanes may
 use either value.

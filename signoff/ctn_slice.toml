@@ -2,7 +2,7 @@
 # ctn_slice.toml - sign-off configuration of the slice
 # =============================================================================
 
-include = ["signoff/ctn_slice.limits.toml", "signoff/ctn_slice.sources.toml"]
+include = ["signoff/ctn_slice.limits.toml", "signoff/ctn_slice.sources.toml", "signoff/ctn_slice.common.toml"]
 design  = "designs/ctn_slice.json"
 
 # -----------------------------------------------------------------------------
@@ -18,50 +18,9 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # -----------------------------------------------------------------------------
-# Modes
+# Slice bench
 # -----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ctn_slice.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ctn_slice.sdc"]
-
-# -----------------------------------------------------------------------------
-# Port budgets
-# -----------------------------------------------------------------------------
-# Every slice port is registered on both sides of the boundary, so each side
-# gets half of the cycle less the flops' own delay and the channel wire.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched by location after the first global placement"
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the slice's reset arrives registered from the top, so there is no synchronizer for test_mode to bypass; the port keeps the pin order of every level"
+[[extra_bench]]
+top      = "ctn_slice_tb"
+files    = ["tb/ctn_slice_tb.sv"]
+plusargs = ["+test=access", "+test=running", "+test=reset", "+test=vectors"]
