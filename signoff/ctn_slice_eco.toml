@@ -1,0 +1,42 @@
+# =============================================================================
+# ctn_slice_eco.toml - sign-off configuration of the slice after the late change
+# =============================================================================
+
+include = ["signoff/ctn_slice.limits.toml", "signoff/ctn_slice.sources.toml", "signoff/ctn_slice.common.toml"]
+design  = "build/eco/src/designs/ctn_slice.json"
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/ctn_slice_eco/synth.v"
+def   = "build/ctn_slice_eco/final.def"
+gds   = "build/ctn_slice_eco/final.gds"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# -----------------------------------------------------------------------------
+# Closed database
+# -----------------------------------------------------------------------------
+# The edit adds cells in the lanes and takes spare cells into use. Every
+# closed cell keeps its place.
+[frozen]
+start  = "build/ctn_slice/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["spare_flop_lane*"]
+reason = "the spare flops take the names of the clip registers that they become, in place"
+
+# -----------------------------------------------------------------------------
+# Goals of the late change
+# -----------------------------------------------------------------------------
+# Nine new cells a lane, and the eight spare flops under their new names.
+# Each lane reroutes about thirty nets.
+[[goal]]
+figure = "cells_added"
+max    = 26
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 64
