@@ -40,13 +40,17 @@ order is recommended:
 4 Recovery of a frozen entry
 ============================
 
-After the late change a clipped sample will not update its entry. An entry
+After the late change a clipped sample gives the zero code and does not
+update its entry (Tobago-CTN design specification, section 11). An entry
 whose samples all clip is then never updated again, for example a constant
 channel whose variance has reached zero, or a step in level beyond the clip
-level. Software recovers such entries as follows:
+level. A rising CLIPPED count with steady input levels points to such
+entries, and their means and variances can be read in the statistics
+window. Software recovers them as follows:
 
 1. Clear CTRL.RUN and wait for STATUS.IDLE.
-2. Write new statistics to the affected entries.
+2. Write new statistics to the affected entries, with a mean near the
+   channel's level and a variance that is not zero.
 3. Set CTRL.RUN.
 
 5 Physical
@@ -60,3 +64,38 @@ from flip-chip bumps on a 50 um pitch for each rail, in rows at y = 21.03,
 in a row centred on the block, until the chip's bump map is known. The
 static drop of 1.95% at the top and 0.30% in the slices holds for that
 feed, and a bump map with fewer or farther bumps must be checked again.
+
+The IR-drop limit of 3% a rail is shared between the levels: 2.25% for the
+top's grid and 0.75% for the grid inside each slice, since the two drops
+add.
+
+6 Hand-off set
+==============
+
+``make`` builds the hand-off set of the design after the late change in
+``build/handoff``. It holds the files below for each level, and the flat
+timing reports of both levels together.
+
+==========================  ================================================
+File                        Content
+==========================  ================================================
+``LEVEL.gds``               layout, the slices' and the kit cells' included
+``LEVEL.lef``               abstract with pins and obstructions
+``LEVEL_slow.lib``,         timing views at SS, TT and FF, each written in
+``_typical.lib``,           a session of its own from the extracted layout
+``_fast.lib``
+``LEVEL.v``                 routed netlist
+``LEVEL.spef``              extracted parasitics
+``LEVEL_func.sdc``,         constraints of the functional and scan shift
+``LEVEL_shift.sdc``         modes, in ps and fF
+``LEVEL.odb``               routed database after the late change
+``slice_pins.rst``          the slice's pin order and port budgets
+==========================  ================================================
+
+The slice's pins all lie on the edge that faces the spine, in the order
+that the document "Slice pin order and budgets" gives. Each slice port is
+registered on both sides of the boundary, and its budget is 0.45 ns each
+way against ``clk`` in the functional mode (Tobago-CTN design specification,
+section 14). The SRAMs have typical-only timing views and no power model
+beyond their Liberty, so every figure that touches them, the SRAMs' own
+paths, the power and the IR drop, is an estimate.

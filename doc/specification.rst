@@ -414,9 +414,10 @@ to L10 beside the banks, where it gates the write enable, and the code is
 set to zero as it enters the output register at L6.
 
 An entry whose samples all clip is then never updated again. A constant
-channel at a shift of 0 drives its variance to zero in a single sample, and
-at zero variance every sample that differs from M_r clips, so the entry
-stays frozen at the first different power. At larger shifts the variance
+channel at a shift of 0 drives its variance to zero once its mean equals
+the power, which takes one sample from a mean at that power and two from
+any other, and at zero variance every sample that differs from M_r clips,
+so the entry stays frozen at the first different power. At larger shifts the variance
 of a constant channel settles at a floor instead, where the rounding of
 section 4.4 leaves it: 2^-9 count^2 at a shift of 8, where every sample
 that differs from M_r clips, and 0.25 count^2 at a shift of 15, where a
@@ -424,6 +425,13 @@ sample 4 counts from M_r clips at a clip level of 96. A step in level
 beyond the clip level freezes the entry in the same way, since every later
 sample is measured against the old mean and scale. The integration notes
 give the recovery (clear run, preload the entries, set run).
+
+The tracking of section 4.6 holds after the change only where samples stay
+within the clip level. At a shift of 0 each update sets the variance to the
+last difference squared, so a noisy channel clips most of its samples even
+from its own statistics and is updated only by the others, and a channel
+whose start lies beyond the clip level freezes at once. The model's
+tracking check is therefore run on the closed model alone.
 
 12 Floorplan
 ============

@@ -4,8 +4,9 @@
 # ============================================================================
 """usage: design_files.py COPY DESIGN.json...
 
-Rewrites each design file of the copy so that its sources, bench files and
-data name the copy's files from the project's root, where sign-off runs."""
+Rewrites each design file of the copy so that its sources, bench files,
+data and the bench's folder of test cases name the copy's files from the
+project's root, where sign-off runs."""
 
 import json
 import sys
@@ -22,6 +23,15 @@ def relocate(copy, paths):
     return moved
 
 
+def bench_defines(copy, defines):
+    """The bench reads the copy's test cases, which the patched model wrote."""
+    cases = copy / "tests" / "cases"
+    if not cases.is_dir():
+        raise SystemExit(f"design_files: {cases} is missing")
+    kept = [define for define in defines if define.split("=", 1)[0] != "CASES_DIR"]
+    return kept + [f'CASES_DIR="{cases}"']
+
+
 def main():
     if len(sys.argv) < 3:
         raise SystemExit(__doc__)
@@ -33,6 +43,7 @@ def main():
         bench = design["bench"]
         for key in ("files", "data"):
             bench[key] = relocate(copy, bench.get(key, []))
+        bench["defines"] = bench_defines(copy, bench.get("defines", []))
         for key in ("spec", "model"):
             if design.get(key):
                 design[key] = design[key] if not (copy / design[key]).exists() else str(copy / design[key])
