@@ -18,6 +18,16 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # -----------------------------------------------------------------------------
+# Slice bench
+# -----------------------------------------------------------------------------
+# The patched bench reads the vectors that the patched model wrote.
+[[extra_bench]]
+top      = "ctn_slice_tb"
+files    = ["build/eco/src/tb/ctn_slice_tb.sv"]
+plusargs = ["+test=access", "+test=running", "+test=reset", "+test=vectors"]
+defines  = ['CASES_DIR="build/eco/src/tests/cases"']
+
+# -----------------------------------------------------------------------------
 # Closed database
 # -----------------------------------------------------------------------------
 # The edit adds cells in the lanes and takes spare cells into use. Every
