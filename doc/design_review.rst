@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below
 comes with the case that showed it, its severity, the fix taken into the
 specification and the test or run that covers it. Findings 11 to 14 come
-from a second reading of the plan and the requirements.
+from a second reading of the plan and the requirements, and findings 15 to
+19 from a reading of the signed-off layouts, constraints and records.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +96,8 @@ from a second reading of the plan and the requirements.
      - medium
      - The specification defines the scale at zero variance and states the
        outcome, and the integration notes give the recovery.
-     - the late change's own runs
+     - bench run ``late`` of the late change (constant channel at shifts 0,
+       8 and 15, a step beyond the clip level, recovery)
    * - 11
      - After a core reset in mid-sample, the words that follow are taken as
        the start of a sample and update 4,512 entries with other channels'
@@ -125,3 +127,42 @@ from a second reading of the plan and the requirements.
      - Each slice is drawn at its own run's power, macros included, at its
        M6 pins.
      - IR check of the top in the first full pass
+   * - 15
+     - The top's layout picture shows only the M8 and M9 mesh, so the
+       floorplan cannot be read from the documents.
+     - low
+     - The pictures draw the slices with their orientation, the SRAMs with
+       their pin edges, the spine's cells and the pins by edge, and a third
+       picture the grid.
+     - ``make pictures`` (record "Closure", section 1)
+   * - 16
+     - The top's worst setup path, ``tile_ready`` to the drain counters,
+       moved by 52 ps between two layouts of nearly the same RTL, since the
+       placer put the counters 190 um from the tile pins.
+     - medium
+     - The drain counters and buffer flags join the tile output region
+       beside the tile pins.
+     - two placements, +56.8 and +47.4 ps (record "Closure", section 2)
+   * - 17
+     - The slice's lock of its access port while running is shown by no
+       test, since the top never sends an access while running, yet the
+       slice is handed over as a block.
+     - medium
+     - The interface document specifies the slice's ports, and a bench of
+       the slice alone tests them.
+     - slice bench runs ``running`` and ``reset`` (mutants 98 and 12)
+   * - 18
+     - The priority of a FRAME_ERR clear against a framing error in the
+       same cycle is only weakly tested, and no document says when the two
+       meet at the ports.
+     - low
+     - The interface document gives the cycle in which they meet.
+     - bench run ``clears``, both kinds of error at every offset in both
+       ``axi_aclk`` phases, and counter writes in counting cycles
+   * - 19
+     - The DRC deck checks a sample of windows, 36 of 144 in the slice and
+       202 of 1,008 at the top.
+     - low
+     - Three more draws at each level before release.
+     - DRC seeds 2 to 4 (record "Closure", section 3): 63 of 144 and 428 of
+       1,008 windows checked together, no marker

@@ -30,6 +30,10 @@ First route            ``ctn_slice``   routed         +28.0     0.0       +10.1 
 First route            ``tobago_ctn``  routed         +47.0     0.0       +13.7          0         0         3,107.0
 Bump grid              ``tobago_ctn``  routed         +55.7     0.0       +12.4          0         0         3,198.2
 Reset bypass           ``tobago_ctn``  routed         +25.3     0.0       +12.1          0         0         3,163.8
+Drain region           ``tobago_ctn``  routed         +56.8     0.0       +12.6          2         0         3,259.0
+Drain region, 0.58     ``tobago_ctn``  routed         +47.4     0.0       +12.0          2         0         3,150.7
+Late change            ``ctn_slice``   routed ECO     +20.3     0.0       +10.1          n/a       0         1,999.9
+Late change            ``tobago_ctn``  routed ECO     +56.8     0.0       +12.6          n/a       0         3,259.0
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -50,7 +54,15 @@ the top's sign-off also gives the crossing check that the newer sign-off
 command made, the reset bypass of the "Reset bypass" row that it called
 for, and the whole runs of both levels on that layout.
 
+The record "Closure: outline goals and release bars" gives the rows "Drain
+region" (the committed top, and a second placement at a density of 0.58),
+the whole and release runs of the closed design, the further DRC draws and
+the new tests. The record "Late change on the closed design" gives the two
+ECO rows, whose top row is the closed top with the new slice views.
+
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
-routed levels, with macros outlined, cells in light grey and the metals in
-colour. They are written by ``scripts/layout_picture.py`` from the final
-DEF files (``make pictures``).
+floorplans of the routed levels: the slices with their orientation, the
+SRAMs with their pin edges, the spine's cells and the pins by edge. The
+picture ``tobago_ctn_grid.png`` shows the top's grid above M6. They are
+written by ``scripts/layout_picture.py`` from the final DEF files (``make
+pictures``).
