@@ -40,7 +40,10 @@ ECO_SLICE := $(BUILD_ROOT)/ctn_slice_eco
 
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-$(ECO_SLICE)/%: STAGE_ENV = $(call level_env,ctn_slice) BUILD_DIR=$(ECO_SLICE) RTL_FILES="$(ECO_RTL_FILES)"
+# The ECO's environment is private, so that the closed levels, which its
+# stages need first, are built in their own.
+
+$(ECO_SLICE)/%: private STAGE_ENV = $(call level_env,ctn_slice) BUILD_DIR=$(ECO_SLICE) RTL_FILES="$(ECO_RTL_FILES)"
 
 ECO_SLICE_COMMON := flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/ctn_slice.tcl \
   constraints/ctn_slice.sdc $(ESTIMATES)
@@ -103,7 +106,7 @@ ECO_SLICE_VIEWS := $(ECO_SLICE)/views/ctn_slice.lef $(ECO_SLICE)/views/ctn_slice
 ECO_TOP_COMMON := flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/tobago_ctn.tcl \
   constraints/tobago_ctn.sdc $(ESTIMATES) $(ECO_SLICE_VIEWS)
 
-$(ECO_TOP)/%: STAGE_ENV = $(call level_env,tobago_ctn) BUILD_DIR=$(ECO_TOP) \
+$(ECO_TOP)/%: private STAGE_ENV = $(call level_env,tobago_ctn) BUILD_DIR=$(ECO_TOP) \
   MACRO_LEFS="$(subst $(SLICE_DIR)/,$(ECO_SLICE)/,$(tobago_ctn_MACRO_LEFS))" \
   MACRO_LIBS_SLOW="$(subst $(SLICE_DIR)/,$(ECO_SLICE)/,$(tobago_ctn_MACRO_LIBS_SLOW))" \
   MACRO_LIBS_FAST="$(subst $(SLICE_DIR)/,$(ECO_SLICE)/,$(tobago_ctn_MACRO_LIBS_FAST))" \
