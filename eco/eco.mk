@@ -154,7 +154,7 @@ eco: eco-slice eco-top
 ECO_CHECKS_DIR := $(BUILD_ROOT)/checks_eco
 
 .PHONY: eco-checks
-eco-checks: eco $(ECO_SLICE)/reports/equivalence.txt
+eco-checks: eco $(ECO_SLICE)/reports/equivalence.txt $(SUPPLY_POINTS)
 	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SLICE_NETLIST=$(ECO_SLICE)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
 	  SLICE_DEF=$(ECO_SLICE)/final.def TOP_DEF=$(ECO_TOP)/final.def SLICE_LEF=$(ECO_SLICE)/views/ctn_slice.lef \
@@ -196,7 +196,7 @@ define handoff_level
 endef
 
 .PHONY: handoff
-handoff: eco-checks $(ECO_SLICE)/views/done $(ECO_TOP)/views/done doc/slice_pins.rst \
+handoff: final eco-checks $(ECO_SLICE)/views/done $(ECO_TOP)/views/done doc/slice_pins.rst \
   $(foreach mode,$(SDC_MODES),$(ECO_SLICE)/sdc/$(mode).sdc $(ECO_TOP)/sdc/$(mode).sdc)
 	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,ctn_slice,$(ECO_SLICE))
