@@ -13,18 +13,47 @@ ctn_slice,setup_slack_ns,0.036173
 ctn_slice,synth_cells,10709
 ctn_slice,timed_endpoints,11434
 ctn_slice,wire_length_um,112341
+ctn_slice_eco,bench_cycles,19535
+ctn_slice_eco,bench_samples_per_cycle,8
+ctn_slice_eco,cell_area_um2,1999.87
+ctn_slice_eco,core_area_um2,5694.77
+ctn_slice_eco,die_area_um2,13225.1
+ctn_slice_eco,excepted_endpoints,0
+ctn_slice_eco,exceptions,4
+ctn_slice_eco,hold_slack_ns,0.010079
+ctn_slice_eco,period_ns,0.8889
+ctn_slice_eco,power_mw,58.7718
+ctn_slice_eco,setup_slack_ns,0.027168
+ctn_slice_eco,synth_cells,10657
+ctn_slice_eco,timed_endpoints,11450
+ctn_slice_eco,wire_length_um,112528
 tobago_ctn,bench_cycles,19535
 tobago_ctn,bench_samples_per_cycle,8
-tobago_ctn,cell_area_um2,3163.82
+tobago_ctn,cell_area_um2,3258.95
 tobago_ctn,core_area_um2,41925.6
 tobago_ctn,die_area_um2,97116.3
 tobago_ctn,excepted_endpoints,16
 tobago_ctn,exceptions,8
-tobago_ctn,hold_slack_ns,0.012088
+tobago_ctn,hold_slack_ns,0.012706
 tobago_ctn,max_delays_ns,0.8889
 tobago_ctn,period_ns,0.8889
-tobago_ctn,power_mw,359.878
-tobago_ctn,setup_slack_ns,0.02226
+tobago_ctn,power_mw,360.012
+tobago_ctn,setup_slack_ns,0.064152
 tobago_ctn,synth_cells,8255
 tobago_ctn,timed_endpoints,19790
-tobago_ctn,wire_length_um,401156
+tobago_ctn,wire_length_um,380200
+tobago_ctn_eco,bench_cycles,19535
+tobago_ctn_eco,bench_samples_per_cycle,8
+tobago_ctn_eco,cell_area_um2,3258.95
+tobago_ctn_eco,core_area_um2,41925.6
+tobago_ctn_eco,die_area_um2,97116.3
+tobago_ctn_eco,excepted_endpoints,16
+tobago_ctn_eco,exceptions,8
+tobago_ctn_eco,hold_slack_ns,0.012706
+tobago_ctn_eco,max_delays_ns,0.8889
+tobago_ctn_eco,period_ns,0.8889
+tobago_ctn_eco,power_mw,360.016
+tobago_ctn_eco,setup_slack_ns,0.064152
+tobago_ctn_eco,synth_cells,8255
+tobago_ctn_eco,timed_endpoints,19790
+tobago_ctn_eco,wire_length_um,380200
