@@ -164,5 +164,5 @@ from a second reading of the plan and the requirements, and findings 15 to
        202 of 1,008 at the top.
      - low
      - Three more draws at each level before release.
-     - DRC seeds 2 to 4 (record "Closure", section 3): 63 of 144 and 428 of
+     - DRC seeds 2 to 4 (record "Closure", section 3): 63 of 144 and 435 of
        1,008 windows checked together, no marker

@@ -82,3 +82,46 @@ them was +56.6 ps setup and +12.6 ps hold, so it needed no repair, and its
 netlist, placement and wires are those of the closed top. Flat timing of
 both levels after the change gives +20.3 ps setup at SS and +10.1 ps hold
 at FF, in both modes.
+
+4. Sign-off
+===========
+
+Each level after the change has its own sign-off configuration
+(``signoff/ctn_slice_eco.toml``, ``signoff/tobago_ctn_eco.toml``). Each
+includes the same locked limits as the closed level, reads the patched
+sources' design file, and has a ``[frozen]`` table that starts from the
+closed layout and its own goals for the edit. Both whole runs, with
+``--record``, gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tobago_ctn_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=========================  ======================  =======================
+Item                       Slice                   Top
+=========================  ======================  =======================
+Frozen                     ports, pins, pin        netlist, placement,
+                           order, outline,         ports, pins, pin order,
+                           placement               outline
+Exception                  the 8 spare flops,      none
+                           renamed in place
+Cells added                26 (at most 26)         0 (at most 0)
+Nets rerouted              62 (at most 64)         0 (at most 0)
+Setup slack, SS            +27.2 ps                +64.2 ps
+Hold slack, FF             +10.1 ps                +12.7 ps
+Static IR drop, VDD, VSS   0.30%, 0.29%            1.95%, 1.61%
+Power (workload)           58.77 mW                360.0 mW
+Mutants                    30 of 30, 20 of 20      30 of 30, 20 of 20
+Lines and branches         100%, 100%              100%, 100%
+Equivalence                2,516 registers proved  netlist of the closed top
+=========================  ======================  =======================
+
+The benches of both runs are those of the patched sources: the top bench
+with its twelfth run ``late``, and the slice's own bench, whose lane
+arithmetic follows the change. ``make eco-checks`` passes on the ECO
+layouts: flat timing +20.3 ps setup and +10.1 ps hold in both modes, every
+scan chain shifts, four-state is clean, SLVT 7.4% and 11.1%, slice
+utilization 57.8%, channels 9.72 um, and the feed points are those of the
+closed grid.
+
