@@ -117,6 +117,14 @@ Lines and branches         100%, 100%              100%, 100%
 Equivalence                2,516 registers proved  netlist of the closed top
 =========================  ======================  =======================
 
+Runs of the release bars (``--release``), each in its own folder, passed
+too:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 The benches of both runs are those of the patched sources: the top bench
 with its twelfth run ``late``, and the slice's own bench, whose lane
 arithmetic follows the change. ``make eco-checks`` passes on the ECO
