@@ -59,9 +59,16 @@ KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_2
 ctn_slice_GDS_CELLS        := $(KIT_GDS)
 tobago_ctn_GDS_CELLS       := $(KIT_GDS) $(SLICE_DIR)/final.gds
 
+# A level builds the module of its own name unless LEVEL_TOP names another,
+# as a derivative's levels do, with that module's constraints and the
+# sources that LEVEL_RTL_FILES names, if any.
+level_top = $(or $($(1)_TOP),$(1))
+level_sdc = constraints/$(call level_top,$(1)).sdc
+level_rtl = $(or $($(1)_RTL_FILES),$(RTL_FILES))
+
 # Environment of every step of a level
-level_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) TOP=$(1) SDC=constraints/$(1).sdc \
-  RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$($(1)_BLACK_BOXES)" \
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) TOP=$(call level_top,$(1)) SDC=$(call level_sdc,$(1)) \
+  RTL_FILES="$(call level_rtl,$(1))" BLACK_BOXES="$($(1)_BLACK_BOXES)" \
   SYNTH_LIBS="$($(1)_SYNTH_LIBS)" SYNTH_LEFS="$($(1)_SYNTH_LEFS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
   MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)" \
@@ -70,7 +77,7 @@ STAGE_ENV = $(call level_env,$*)
 
 # Every stage reads the block views of the level below through its database,
 # so each stamp takes them in.
-COMMON = flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/$*.tcl constraints/$*.sdc $($*_LAYOUT_VIEWS) \
+COMMON = flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/$*.tcl $(call level_sdc,$*) $($*_LAYOUT_VIEWS) \
   $(ESTIMATES)
 PYTHON_COMMON = flow/layout_db.py flow/settings.py flow/import.tcl $(COMMON)
 
@@ -78,9 +85,9 @@ PYTHON_COMMON = flow/layout_db.py flow/settings.py flow/import.tcl $(COMMON)
 # Stages
 # ----------------------------------------------------------------------------
 # Each stage is redone when the stamp of its inputs' content changes.
-$(BUILD_ROOT)/%/synth.sha: $$(RTL_FILES) FORCE
+$(BUILD_ROOT)/%/synth.sha: $$(call level_rtl,$$*) FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@$(STAMP) $@ tools/synth.tcl constraints/$*.sdc flow/levels/$*.tcl $(RTL_FILES)
+	@$(STAMP) $@ tools/synth.tcl $(call level_sdc,$*) flow/levels/$*.tcl $(call level_rtl,$*)
 
 $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.sha
 	$(call synth_run,$(@D))
@@ -270,7 +277,7 @@ $(BUILD_ROOT)/%/views/done: $(BUILD_ROOT)/%/views.sha
 	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow ABSTRACT_ARGS="$(ABSTRACT_ARGS)")
 	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
 	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
-	@$(PYTHON) flow/abstract.py $(@D)/$*_abstract.lef $(@D)/$*.lef
+	@$(PYTHON) flow/abstract.py $(@D)/$(call level_top,$*)_abstract.lef $(@D)/$(call level_top,$*).lef
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -292,7 +299,7 @@ $(BUILD_ROOT)/%/reports/check_floorplan.txt: $(BUILD_ROOT)/%/check_floorplan.sha
 	@mv $@.tmp $@
 
 $(BUILD_ROOT)/%/equivalence.sha: $(BUILD_ROOT)/%/8_detail_place.def FORCE
-	@$(STAMP) $@ $(@D)/8_detail_place.v $(@D)/synth.v tools/equivalence.py $(RTL_FILES)
+	@$(STAMP) $@ $(@D)/8_detail_place.v $(@D)/synth.v tools/equivalence.py $(call level_rtl,$*)
 
 $(BUILD_ROOT)/%/reports/equivalence.txt: $(BUILD_ROOT)/%/equivalence.sha
 	$(call equivalence_run,$(@D)/../8_detail_place.v,$(@D)/../equivalence)
@@ -382,3 +389,8 @@ check-selftest-route: $(SLICE_DIR)/10_tree_repair.def
 # Late change
 # ----------------------------------------------------------------------------
 include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+include compact/compact.mk

@@ -33,6 +33,7 @@ SLICE_LEF     ?= $(BUILD_ROOT)/ctn_slice/views/ctn_slice.lef
 # Feed points of the drop analyses: committed in signoff/, written again by
 # make final from the routed top.
 SOURCES_DIR   ?= signoff
+SOURCE_LEVELS ?= ctn_slice tobago_ctn
 
 # Flat timing reads the routed views alone. Its estimate starts from the
 # placed layouts, before the top's clock tree.
@@ -109,7 +110,7 @@ check-channels:
 # The committed feed points must be those of the routed grid.
 check-sources:
 	@mkdir -p $(CHECKS_DIR)
-	@for level in ctn_slice tobago_ctn; do \
+	@for level in $(SOURCE_LEVELS); do \
 	  if cmp -s $(BUILD_ROOT)/$$level/supply_sources.toml $(SOURCES_DIR)/$$level.sources.toml; then \
 	    echo "PASS $$level feed points match the routed grid"; \
 	  else \
