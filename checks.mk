@@ -29,6 +29,7 @@ TOP_DEF       ?= $(call latest,tobago_ctn,def)
 SLICE_CHAINS  ?= $(BUILD_ROOT)/ctn_slice/6_scan_stitch.chains
 TOP_CHAINS    ?= $(BUILD_ROOT)/tobago_ctn/6_scan_stitch.chains
 SLICE_LEF     ?= $(BUILD_ROOT)/ctn_slice/views/ctn_slice.lef
+SLICE_LEVEL   ?= ctn_slice
 
 # Feed points of the drop analyses: committed in signoff/, written again by
 # make final from the routed top.
@@ -104,7 +105,7 @@ check-vt:
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/floorplan_figures.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) --slice-lef $(SLICE_LEF) \
-	  --max-channel $(CHANNEL_MAX_UM) > $(CHECKS_DIR)/floorplan.txt; status=$$?; cat $(CHECKS_DIR)/floorplan.txt; \
+	  --slice-level $(SLICE_LEVEL) --max-channel $(CHANNEL_MAX_UM) > $(CHECKS_DIR)/floorplan.txt; status=$$?; cat $(CHECKS_DIR)/floorplan.txt; \
 	  exit $$status
 
 # The committed feed points must be those of the routed grid.

@@ -15,6 +15,8 @@ comes with the case that showed it, its severity, the fix taken into the
 specification and the test or run that covers it. Findings 11 to 14 come
 from a second reading of the plan and the requirements, and findings 15 to
 19 from a reading of the signed-off layouts, constraints and records.
+Findings 20 to 24 come from a review of the plan of the compact derivative
+(Tobago-CTN design specification, section 16).
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,55 @@ from a second reading of the plan and the requirements, and findings 15 to
      - Three more draws at each level before release.
      - DRC seeds 2 to 4 (record "Closure", section 3): 63 of 144 and 435 of
        1,008 windows checked together, no marker
+   * - 20
+     - At release 1.0's starting utilization of 56%, the slice's floorplan
+       check fails the derivative's first placement, since the same netlist
+       fills about 66% of the compact outline.
+     - high
+     - The derivative's starting utilization is derived from its outline
+       (specification, section 16.2) and held by the floorplan check of its
+       own settings. Release 1.0's settings and check are unchanged.
+     - floorplan check in CI on the derivative's placed slice at 0.66
+       (``make ci-compact``) and on release 1.0's at 0.56
+       (``make ci-place``)
+   * - 21
+     - A failure of the derivative inside ``make signoff`` could fail a
+       run that also signs off release 1.0.
+     - high
+     - The derivative has its own make targets (``make compact``,
+       ``make signoff-compact``, ``make compact-handoff``), build folders
+       and pending rows under its own configuration names. It joins
+       ``make signoff`` only once it is released.
+     - ``make signoff`` of release 1.0's four configurations after the
+       derivative is added, and the derivative's own sign-off run (records
+       in runs/)
+   * - 22
+     - Both hand-off sets hold a LEF macro ``ctn_slice`` with the same pins,
+       at 75.87 and 64.26 um tall, and two GDS cells ``tobago_ctn``. A top
+       that picks up the other set's slice view matches every name and pin.
+     - medium
+     - Each configuration names its views by path, each set has its own
+       build and hand-off folder, and the integration notes state that the
+       sets are alternatives that are never loaded together. The cells keep
+       their names, because the benches instantiate the modules by name.
+     - ``scripts/check_footprints.py`` in ``make compact-checks``, which
+       compares every slice footprint in the top DEF with the LEF that the
+       top's configuration names and with the slice DEF that the slice's
+       configuration names, and fails on a view 11.61 um short
+   * - 23
+     - The statistics loop lies in the band that is cut.
+     - medium
+     - Each lane's half of the band is budgeted on its own, at a placed
+       density of at most 0.55, and the slice's height was chosen from a
+       trial placement with placed timing of the loop.
+     - ``make compact-trial``, trial record in runs/ (band density of each
+       lane, congestion map, loop paths at the slow corner)
+   * - 24
+     - Two slices and the channel give 2 x 174.312 + 9.72 = 358.344 um, not
+       the die's 358.614 um.
+     - low
+     - Release 1.0's east margin of 0.27 um is named, and the die width is
+       derived from the slices, the channel and the margin (specification,
+       section 16.4).
+     - ``compact/derive_top.py``, whose output CI compares with the
+       committed settings, and the channel check of the derivative's top

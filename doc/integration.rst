@@ -99,3 +99,33 @@ way against ``clk`` in the functional mode (Tobago-CTN design specification,
 section 14). The SRAMs have typical-only timing views and no power model
 beyond their Liberty, so every figure that touches them, the SRAMs' own
 paths, the power and the IR drop, is an estimate.
+
+7 Compact derivative
+====================
+
+The compact derivative is the design after the late change at smaller
+outlines (Tobago-CTN design specification, section 16).
+``make compact-handoff`` builds its hand-off set in
+``build/handoff_compact``. It is release 1.0's set for the compact outlines
+and holds the files of section 6 for each level, and the flat timing
+reports of both levels together. The slice's pin order and port budgets
+are given in ``slice_pins_compact.rst``, which scripts/slice_pins.py writes
+from the compact slice's DEF in the format of "Slice pin order and
+budgets".
+
+The two sets are alternatives. They share the cell names ``ctn_slice`` and
+``tobago_ctn``, and a tool that holds both can take a view from the wrong
+set without any error, since every name and pin matches. Only one set may
+be loaded, each view must be named by its path, and each set must be kept
+in its own folder.
+
+The slice's port budgets and pin order are those of release 1.0, 0.45 ns
+each way against ``clk``, in the same order and span along the edge that
+faces the spine. The slice is 64.26 um tall, and the top's M7 straps feed
+it as in release 1.0. The feed points of its drop analysis are listed in
+signoff/ctn_slice_compact.sources.toml. The block is a hard macro of
+358.6 x 236.8 um with its bump rows at y = 21.04, 118.42 and 215.75 um,
+and its grid, supply pins and IR shares are those of section 5.
+
+Apart from these figures, sections 1 to 6 apply to the derivative
+unchanged, the recovery of a frozen entry included.

@@ -552,3 +552,140 @@ and 8,306 for the top (run "First placement of both levels"), about
 51,000 cells and 40 macros in all. With one lane a slice would hold half
 the beams in four slices, and the design would be smaller still, so
 ``LANES`` stays at 2, the value nearest the planned size.
+
+16 Compact derivative
+=====================
+
+The compact derivative is the design after the late change built at smaller
+outlines, in the configurations ``ctn_slice_compact`` and
+``tobago_ctn_compact``. Its modules, instances, ports, clocks and modes are
+those of release 1.0. It is synthesized from the late change's patched
+sources, so the zero code and the gated statistics write are in its netlist
+from synthesis on. Release 1.0 is still built and signed off unchanged
+beside it.
+
+The derivative's limits hold a ceiling on the die area of each level as a
+goal, 11,250 um2 for the slice and 85,000 um2 for the top. Every other limit
+is that of release 1.0. The IR shares, the routing layers, the grid
+pitches, the SLVT share of at most 32%, the clocks, the scan structure, the
+channel of at most 10 um and the port budgets therefore apply as written.
+
+16.1 Outlines
+-------------
+
+The die cost follows the slice. Release 1.0's slice of 174.312 x 75.87 um
+(13,225 um2) holds 5,618 um2 of SRAMs (eight fakeram_256x64 of
+16.72 x 42 um) and only about 1,810 um2 of placed cells and taps. The
+derivative keeps the slice's width, its SRAM row along the far edge and its
+pins on the edge that faces the spine, in the same order and span. The SRAM
+row stands at y = 22.224 um inside the slice and is 42 um tall with a 1 um
+halo.
+
+Only the band of standard cells between the pins and the SRAM row is cut.
+At the slice's width the ceiling allows a height of 64.54 um, or at most
+239 rows of 0.27 um. The slice takes 238 rows, 64.26 um, which keeps it
+within 64.5 um, and the band below the row's halo is 21.224 um tall instead
+of 32.84 um.
+
+The top's outline follows from the slices (section 16.4). The table below
+gives the outlines of both levels.
+
+=====  =================  ========  =================  ========  ========
+Level  Release 1.0        Area      Derivative         Area      Ceiling
+       (um)               (um2)     (um)               (um2)     (um2)
+=====  =================  ========  =================  ========  ========
+Slice  174.312 x 75.87    13,225    174.312 x 64.26    11,201.3  11,250
+Top    358.614 x 270.81   97,116.3  358.614 x 236.79   84,916.2  85,000
+=====  =================  ========  =================  ========  ========
+
+16.2 Starting utilization
+-------------------------
+
+The starting utilization is the area of the cells, taps and macros over the
+outline at placement. Release 1.0's slice starts at 0.56 over 13,225 um2,
+and the same netlist over 11,201 um2 gives 0.56 x 13,225 / 11,201 = 0.66.
+This is the derivative slice's target, with a band of 0.04 that the
+floorplan check of its own settings holds. The first placement measured
+0.662. Release 1.0's settings and its check stay at 0.56.
+
+16.3 Band budget
+----------------
+
+Each lane's statistics loop lies in the band that is cut, so each lane's
+half of the band is budgeted on its own. A half is 87.156 x 21.224 um, or
+1,849.8 um2, and its placed density must not exceed 0.55. The pair gaps
+between facing SRAMs hold no rows and no cells at either outline. The
+slice's height was chosen from a trial placement (``make compact-trial``),
+which reports the band density of each lane, the congestion of the first
+global route and the placed paths of the loop at the slow corner.
+
+The table below gives the band of each lane and its placed density.
+
+===========================  ============  ============
+Item                         Lane 0        Lane 1
+===========================  ============  ============
+Banks                        0 to 3        4 to 7
+Band, release 1.0            2,862 um2     2,862 um2
+Placed density, release 1.0  0.325         0.310
+Band, derivative             1,849.8 um2   1,849.8 um2
+Placed cells, derivative     911.5 um2     891.1 um2
+Placed density, derivative   0.493         0.482
+Density limit, derivative    0.55          0.55
+===========================  ============  ============
+
+The derivative's figures are those of its first placement.
+
+16.4 Top floorplan
+------------------
+
+The die is as wide as two slice columns, the channel and release 1.0's east
+margin of 0.27 um, or 2 x 174.312 + 9.72 + 0.27 = 358.614 um. Its height is
+the largest whole number of rows within the ceiling. The ceiling allows
+85,000 / 358.614 = 237.02 um, so the die takes 877 rows, 236.79 um, for an
+area of 84,916.2 um2.
+
+The slices stand flush with the north and south edges with their pins
+facing the spine. The north pair (R0) stands at y = 172.53 um and the south
+pair (MX) at y = 0. The east column stands at x = 184.032 um, as in release
+1.0. The spine runs from y = 64.26 to 172.53 um and is 108.27 um tall,
+against 119.07 um in release 1.0.
+
+The corner-turn row of eight fakeram7_256x256 (33.25 x 84 um, four facing
+pairs) is centred in the spine, from y = 76.416 to 160.416 um. This leaves a
+strip of 12.156 um below the row and 12.114 um above it for the 1 um halos
+and the top's logic, where release 1.0 has 17.5 um. The spine's area, the
+die less four slices, is 40,111 um2 against 44,216 um2, so the top's own
+cells and the corner-turn SRAMs start at 0.56 x 44,216 / 40,111 = 0.62. This
+is the top's target, and the first placement measured 0.623.
+
+The west and east pin spans keep release 1.0's insets from the spine's
+edges and run from y = 68.39 to 167.59 um (80 to 190 um in release 1.0). The
+south pins keep x = 144 to 214 um. The tile output region keeps x >= 302 um
+and release 1.0's insets of 1 um, which give y = 65.26 to 171.53 um.
+
+The bump rows follow the SRAM rows, with the bumps of section 13 (a 50 um
+pitch for each rail and a 16 um pad). The table below gives the height of
+each row.
+
+=========================  ==================  ==================
+Bump row over              Release 1.0 y (um)  Derivative y (um)
+=========================  ==================  ==================
+South slices' banks        21.03               21.036
+Corner-turn SRAMs          135.408             118.416
+North slices' banks        249.78              215.754
+=========================  ==================  ==================
+
+The top's settings, flow/levels/tobago_ctn_compact.tcl, are generated by
+compact/derive_top.py from a template. The script derives every figure of
+this section from the compact slice's settings, the kit's SRAM views, the
+top's ceiling and release 1.0's settings, and CI checks that the committed
+file is its output.
+
+16.5 Views
+----------
+
+Each configuration names its own views by path, and the compact top reads
+the compact slice's LEF, Liberty and GDS from that slice's build folder. The
+views of the derivative and of release 1.0 share the cell names
+``ctn_slice`` and ``tobago_ctn``, since the testbenches instantiate the
+modules by name. The two sets are therefore never loaded together.

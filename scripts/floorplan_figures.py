@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-lef", required=True, help="the slice's abstract")
     parser.add_argument("--max-channel", type=float, required=True, help="widest channel, um")
+    parser.add_argument("--slice-level", default="ctn_slice", help="the slice's layout settings")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -168,7 +169,7 @@ def main():
              arguments.slice_lef]
     try:
         sizes = read_lef(lefs)
-        passed = utilization(arguments.slice_def, sizes, "ctn_slice")
+        passed = utilization(arguments.slice_def, sizes, arguments.slice_level)
         passed &= channels(arguments.top_def, sizes, "ctn_slice", arguments.max_channel)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"FAIL floorplan figures: {error}")
