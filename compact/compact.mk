@@ -61,12 +61,14 @@ COMPACT_DERIVE := $(PYTHON) compact/derive_top.py --template compact/tobago_ctn_
 compact-derive:
 	$(COMPACT_DERIVE) --out flow/levels/tobago_ctn_compact.tcl
 
+COMPACT_DERIVED ?= flow/levels/tobago_ctn_compact.tcl
+
 compact-derive-check:
 	@mkdir -p $(COMPACT_TOP_DIR)
 	@$(COMPACT_DERIVE) --out $(COMPACT_TOP_DIR)/derived_level.tcl > $(COMPACT_TOP_DIR)/derived_level.txt
-	@cmp -s $(COMPACT_TOP_DIR)/derived_level.tcl flow/levels/tobago_ctn_compact.tcl \
-	  && echo "PASS flow/levels/tobago_ctn_compact.tcl is the derivation's output" \
-	  || { echo "FAIL flow/levels/tobago_ctn_compact.tcl differs from the derivation (make compact-derive)"; exit 1; }
+	@cmp -s $(COMPACT_TOP_DIR)/derived_level.tcl $(COMPACT_DERIVED) \
+	  && echo "PASS $(COMPACT_DERIVED) is the derivation's output" \
+	  || { echo "FAIL $(COMPACT_DERIVED) differs from the derivation (make compact-derive)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Clock tree of the top
@@ -155,6 +157,32 @@ compact: $(foreach level,$(COMPACT_LEVELS),$(BUILD_ROOT)/$(level)/final.def $(BU
   $(COMPACT_SUPPLY_POINTS)
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+runs/ctn_slice_compact_layout.png: $(COMPACT_SLICE_DIR)/final.def scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram_256x64.lef
+
+runs/tobago_ctn_compact_layout.png: $(COMPACT_TOP_DIR)/final.def $(COMPACT_SLICE_DIR)/views/done scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(COMPACT_SLICE_DIR)/views/ctn_slice.lef
+
+runs/tobago_ctn_compact_grid.png: $(COMPACT_TOP_DIR)/final.def $(COMPACT_SLICE_DIR)/views/done scripts/layout_picture.py
+	$(PICTURE) $< $@ --grid --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(COMPACT_SLICE_DIR)/views/ctn_slice.lef
+
+runs/ctn_slice_compact_congestion.png: $(COMPACT_TRIAL_DIR)/congestion.txt
+	cp $(COMPACT_TRIAL_DIR)/congestion.png $@
+
+runs/ctn_slice_compact_drop.png: $(BUILD_ROOT)/signoff/ctn_slice_compact/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,ctn_slice_compact) --bin 1.5 --zoom 2
+
+runs/tobago_ctn_compact_drop.png: $(BUILD_ROOT)/signoff/tobago_ctn_compact/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,tobago_ctn_compact) --bin 1.5 --zoom 1
+
+.PHONY: compact-pictures compact-drop-maps
+compact-pictures: runs/ctn_slice_compact_layout.png runs/tobago_ctn_compact_layout.png runs/tobago_ctn_compact_grid.png \
+  runs/ctn_slice_compact_congestion.png
+compact-drop-maps: runs/ctn_slice_compact_drop.png runs/tobago_ctn_compact_drop.png
+
+# ----------------------------------------------------------------------------
 # Own checks of the derivative's layouts
 # ----------------------------------------------------------------------------
 # The routed slice netlist is proved against the patched RTL in a folder of
@@ -187,6 +215,32 @@ compact-checks: compact $(COMPACT_SLICE_DIR)/routed/reports/equivalence.txt comp
 	  FLAT_ARGS="--top-netlist $(COMPACT_TOP_DIR)/final.v --slice-netlist $(COMPACT_SLICE_DIR)/final.v \
 	    --top-spef $(COMPACT_TOP_DIR)/final.spef --slice-spef $(COMPACT_SLICE_DIR)/final.spef" \
 	  checks
+
+# ----------------------------------------------------------------------------
+# Faulty inputs of the derivative's own checks
+# ----------------------------------------------------------------------------
+# Each check must fail on a copy of its input with one fault: a crowded
+# lane, a top configuration that names release 1.0's slice view, and
+# settings that differ from the derivation.
+COMPACT_FAULTS_DIR := $(COMPACT_CHECKS_DIR)/faults
+
+.PHONY: compact-faults
+compact-faults: $(COMPACT_SLICE_DIR)/8_detail_place.def $(COMPACT_TOP_DIR)/final.def $(SLICE_DIR)/views/done
+	@mkdir -p $(COMPACT_FAULTS_DIR)
+	$(PYTHON) tests/cases/band_crowded.py $(COMPACT_SLICE_DIR)/8_detail_place.def $(COMPACT_FAULTS_DIR)/crowded.def
+	! $(call level_env,ctn_slice_compact) $(PYTHON) scripts/band_density.py --level ctn_slice_compact \
+	  --def $(COMPACT_FAULTS_DIR)/crowded.def --max $(BAND_DENSITY_MAX) --out $(COMPACT_FAULTS_DIR)/crowded.txt
+	grep -q '^FAIL lane 0 band density' $(COMPACT_FAULTS_DIR)/crowded.txt
+	$(PYTHON) tests/cases/footprint_config.py signoff/tobago_ctn_compact.toml $(COMPACT_FAULTS_DIR)/release_view.toml \
+	  $(SLICE_DIR)/views/ctn_slice.lef
+	! $(PYTHON) scripts/check_footprints.py --config $(COMPACT_FAULTS_DIR)/release_view.toml \
+	  --slice-config signoff/ctn_slice_compact.toml --def $(COMPACT_TOP_DIR)/final.def > $(COMPACT_FAULTS_DIR)/footprints.txt
+	cat $(COMPACT_FAULTS_DIR)/footprints.txt
+	grep -q '^FAIL (a)' $(COMPACT_FAULTS_DIR)/footprints.txt
+	sed 's/^set die_height .*/set die_height           237.06/' flow/levels/tobago_ctn_compact.tcl \
+	  > $(COMPACT_FAULTS_DIR)/derived_level.tcl
+	! $(MAKE) --no-print-directory compact-derive-check COMPACT_DERIVED=$(COMPACT_FAULTS_DIR)/derived_level.tcl
+	@echo "every check of the derivative failed on its faulty input"
 
 # ----------------------------------------------------------------------------
 # Sign-off
