@@ -50,6 +50,27 @@ $(COMPACT_SLICE_DIR)/%: private STAGE_ENV = $(call level_env,ctn_slice_compact)
 $(COMPACT_TOP_DIR)/%:   private STAGE_ENV = $(call level_env,tobago_ctn_compact)
 
 # ----------------------------------------------------------------------------
+# Views of the slice
+# ----------------------------------------------------------------------------
+# The release's views, with the slivers that the pin windows leave beside a
+# pin taken out: at the top, sign-off marked one beside st_wdata[50] of
+# every slice as an end-of-line keep-out.
+$(COMPACT_SLICE_DIR)/views.sha: $(COMPACT_SLICE_DIR)/final.def FORCE
+	@$(STAMP) $@ $< $(@D)/final.spef flow/views.tcl flow/abstract.py compact/abstract_trim.py tools/flow.mk \
+	  $(call COMMON_OF,ctn_slice_compact)
+
+$(COMPACT_SLICE_DIR)/views/done: $(COMPACT_SLICE_DIR)/views.sha
+	@mkdir -p $(@D)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow ABSTRACT_ARGS="$(ABSTRACT_ARGS)")
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
+	@$(PYTHON) flow/abstract.py $(@D)/ctn_slice_abstract.lef $(@D)/ctn_slice_windows.lef
+	@$(PYTHON) compact/abstract_trim.py $(KIT)/lef/asap7_tech_1x_201209.lef $(@D)/ctn_slice_windows.lef \
+	  $(@D)/ctn_slice.lef > $(@D)/abstract_trim.txt
+	@tail -1 $(@D)/abstract_trim.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Derived floorplan of the top
 # ----------------------------------------------------------------------------
 # The top's settings are written from a template by the derivation script,
@@ -140,9 +161,16 @@ $(COMPACT_TRIAL_DIR)/loop_timing.txt: $(COMPACT_SLICE_DIR)/8_detail_place.def co
 	@mkdir -p $(@D)/logs
 	$(call layout_run,compact/loop_timing.tcl,$(COMPACT_SLICE_DIR)/8_detail_place.odb,$(@D)/loop_timing)
 
+# Wide paths of the top at global route: between slices and corner-turn
+# SRAMs, out to the tiles, and the tile path of the drain region
+$(COMPACT_TOP_DIR)/trial/top_paths.txt: $(COMPACT_TOP_DIR)/11_global_route.def compact/top_paths.tcl
+	@mkdir -p $(@D)/logs
+	$(call layout_run,compact/top_paths.tcl,$(COMPACT_TOP_DIR)/11_global_route.odb,$(@D)/top_paths,CORNERS=slow)
+
 .PHONY: compact-trial
 compact-trial: $(COMPACT_SLICE_DIR)/reports/place_figures.txt $(COMPACT_SLICE_DIR)/reports/check_floorplan.txt \
-  $(COMPACT_TRIAL_DIR)/band_density.txt $(COMPACT_TRIAL_DIR)/congestion.txt $(COMPACT_TRIAL_DIR)/loop_timing.txt
+  $(COMPACT_TRIAL_DIR)/band_density.txt $(COMPACT_TRIAL_DIR)/congestion.txt $(COMPACT_TRIAL_DIR)/loop_timing.txt \
+  $(COMPACT_TOP_DIR)/trial/top_paths.txt
 
 # ----------------------------------------------------------------------------
 # Layouts
