@@ -313,7 +313,7 @@ $(COMPACT_TOP_DIR)/sdc/%.sdc: $(COMPACT_TOP_DIR)/final.def flow/write_sdc.tcl co
 	$(call layout_run,flow/write_sdc.tcl,$(COMPACT_TOP_DIR)/final.odb,$(@D)/$*,MODE=$*)
 
 doc/slice_pins_compact.rst: $(COMPACT_SLICE_DIR)/final.def signoff/ctn_slice.common.toml scripts/slice_pins.py
-	$(PYTHON) scripts/slice_pins.py $< signoff/ctn_slice.common.toml $@
+	$(PYTHON) scripts/slice_pins.py $< signoff/ctn_slice.common.toml $@ "make compact-handoff"
 
 # $(call compact_handoff_level,LEVEL,DIR)
 define compact_handoff_level
