@@ -167,10 +167,15 @@ $(COMPACT_TOP_DIR)/trial/top_paths.txt: $(COMPACT_TOP_DIR)/11_global_route.def c
 	@mkdir -p $(@D)/logs
 	$(call layout_run,compact/top_paths.tcl,$(COMPACT_TOP_DIR)/11_global_route.odb,$(@D)/top_paths,CORNERS=slow)
 
+# Clock arrival of the top's port registers against their mean, as
+# sign-off's port skew judges it
+$(COMPACT_TOP_DIR)/port_skew.txt: $(COMPACT_TOP_DIR)/final.def compact/port_skew.tcl
+	$(call layout_run,compact/port_skew.tcl,$(COMPACT_TOP_DIR)/final.odb,$(COMPACT_TOP_DIR)/port_skew,CORNERS=slow)
+
 .PHONY: compact-trial
 compact-trial: $(COMPACT_SLICE_DIR)/reports/place_figures.txt $(COMPACT_SLICE_DIR)/reports/check_floorplan.txt \
   $(COMPACT_TRIAL_DIR)/band_density.txt $(COMPACT_TRIAL_DIR)/congestion.txt $(COMPACT_TRIAL_DIR)/loop_timing.txt \
-  $(COMPACT_TOP_DIR)/trial/top_paths.txt
+  $(COMPACT_TOP_DIR)/trial/top_paths.txt $(COMPACT_TOP_DIR)/port_skew.txt
 
 # ----------------------------------------------------------------------------
 # Layouts
