@@ -42,12 +42,12 @@ CI_TARGETS += model-check ci-bench ci-early
 # The hand-off set is that of the design after the late change (eco/eco.mk).
 .DEFAULT_GOAL := handoff
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 
 # Every level of the closed design and of the late change from its sources
 # to GDS, the sign-off command at each, then the own checks of both. Each
 # verdict is printed, and any failure fails.
-signoff: handoff
+signoff-1.0: handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/ctn_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/tobago_ctn.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -55,4 +55,14 @@ signoff: handoff
 	$(SIGNOFF) run signoff/tobago_ctn_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
+# Release 1.0 and the compact derivative. The derivative's slice is signed
+# off before its top, whose level check reads the slice's report.
+signoff: handoff compact-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(SIGNOFF) run signoff/ctn_slice_compact.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/tobago_ctn_compact.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k compact-checks || status=1; \
 	exit $$status

@@ -34,6 +34,13 @@ Drain region           ``tobago_ctn``  routed         +56.8     0.0       +12.6 
 Drain region, 0.58     ``tobago_ctn``  routed         +47.4     0.0       +12.0          2         0         3,150.7
 Late change            ``ctn_slice``   routed ECO     +20.3     0.0       +10.1          n/a       0         1,999.9
 Late change            ``tobago_ctn``  routed ECO     +56.8     0.0       +12.6          n/a       0         3,259.0
+Compact trial          ``ctn_slice``   placed         +17.4     0.0       -0.5           0.099     none yet  1,803
+Compact first route    ``ctn_slice``   routed         +14.3     0.0       +10.1          0         0         1,991.8
+Compact placed         ``tobago_ctn``  placed         +13.2     0.0       -10.1          0.099     none yet  2,636
+Compact first route    ``tobago_ctn``  routed         +6.7      0.0       +13.5          1         2         3,404.8
+Compact clusters 32    ``tobago_ctn``  routed         +49.0     0.0       +12.7          unread    0         not taken
+Compact clusters 40    ``tobago_ctn``  routed         +20.9     0.0       not taken      unread    0         not taken
+Compact clusters 48    ``tobago_ctn``  routed         +35.1     0.0       +13.4          13        0         3,355.0
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -59,6 +66,20 @@ region" (the committed top, and a second placement at a density of 0.58),
 the whole and release runs of the closed design, the further DRC draws and
 the new tests. The record "Late change on the closed design" gives the two
 ECO rows, whose top row is the closed top with the new slice views.
+
+The record "Compact derivative: trial and runs" gives the compact rows:
+the slice's trial at 238 rows, the top at its derived spine, the leaf
+cluster bounds of its clock tree, the route repair and the sign-off of
+both derivative levels. The compact top's routed rows after the first
+include the route repair of the slice pins' two markers, and "Compact
+clusters 32" is the layout with the trimmed slice views whose port skew
+failed sign-off. "Unread" marks a figure whose log was overwritten by the
+next run before it was read. The compact slice's rows are its level ``ctn_slice``
+at the compact outline (configuration ``ctn_slice_compact``), and so for
+the top. The pictures ``ctn_slice_compact_layout.png``,
+``tobago_ctn_compact_layout.png`` and ``tobago_ctn_compact_grid.png``
+show the derivative, and ``ctn_slice_compact_congestion.png`` the trial's
+congestion estimate.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 floorplans of the routed levels: the slices with their orientation, the

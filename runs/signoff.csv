@@ -13,6 +13,20 @@ ctn_slice,setup_slack_ns,0.036173
 ctn_slice,synth_cells,10709
 ctn_slice,timed_endpoints,11434
 ctn_slice,wire_length_um,112341
+ctn_slice_compact,bench_cycles,19535
+ctn_slice_compact,bench_samples_per_cycle,8
+ctn_slice_compact,cell_area_um2,1991.85
+ctn_slice_compact,core_area_um2,3671.01
+ctn_slice_compact,die_area_um2,11201.3
+ctn_slice_compact,excepted_endpoints,0
+ctn_slice_compact,exceptions,4
+ctn_slice_compact,hold_slack_ns,0.009466
+ctn_slice_compact,period_ns,0.8889
+ctn_slice_compact,power_mw,58.7375
+ctn_slice_compact,setup_slack_ns,0.019291
+ctn_slice_compact,synth_cells,10657
+ctn_slice_compact,timed_endpoints,11466
+ctn_slice_compact,wire_length_um,111761
 ctn_slice_eco,bench_cycles,19535
 ctn_slice_eco,bench_samples_per_cycle,8
 ctn_slice_eco,cell_area_um2,1999.87
@@ -42,6 +56,21 @@ tobago_ctn,setup_slack_ns,0.064152
 tobago_ctn,synth_cells,8255
 tobago_ctn,timed_endpoints,19790
 tobago_ctn,wire_length_um,380200
+tobago_ctn_compact,bench_cycles,19535
+tobago_ctn_compact,bench_samples_per_cycle,8
+tobago_ctn_compact,cell_area_um2,3355.02
+tobago_ctn_compact,core_area_um2,38052.5
+tobago_ctn_compact,die_area_um2,84916.2
+tobago_ctn_compact,excepted_endpoints,16
+tobago_ctn_compact,exceptions,8
+tobago_ctn_compact,hold_slack_ns,0.012646
+tobago_ctn_compact,max_delays_ns,0.8889
+tobago_ctn_compact,period_ns,0.8889
+tobago_ctn_compact,power_mw,359.751
+tobago_ctn_compact,setup_slack_ns,0.03778
+tobago_ctn_compact,synth_cells,8255
+tobago_ctn_compact,timed_endpoints,19790
+tobago_ctn_compact,wire_length_um,387767
 tobago_ctn_eco,bench_cycles,19535
 tobago_ctn_eco,bench_samples_per_cycle,8
 tobago_ctn_eco,cell_area_um2,3258.95
