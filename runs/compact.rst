@@ -169,6 +169,18 @@ Static IR drop, VDD         0.30%           0.27%           1.95%           2.06
 Synthesized cells           10,657          10,657          8,255           8,255
 ==========================  ==============  ==============  ==============  ==============
 
+The worst paths of sign-off's timing are release 1.0's own, with less
+slack. The slice's is the mean update of section 1, and the top's is the
+tile path into the drain counters, which the derivative's spine holds in
+the same east region:
+
+.. code-block:: text
+
+   ctn_slice_compact   setup SS  0.0193 ns  gen_lane[1].u_lane.ewma_shift_l3[3] -> gen_lane[1].u_lane.mean_next_l4[29]
+   tobago_ctn_compact  setup SS  0.0378 ns  tile_ready -> u_tile_reader.drain_quad[3]
+   tobago_ctn_compact  setup SS  0.0478 ns  u_axil_slave.request -> u_regs.strobe[1]
+   tobago_ctn_compact  hold FF   0.0126 ns  s_axi_wdata[4] -> u_axil_slave.w_data[4]
+
 The static drop stays within each level's share. The slice, fed at the
 compact top's M7 crossings, drops 0.27% on VDD and 0.29% on VSS against
 0.75%, and the top, fed at its bumps, 2.06% and 1.77% against 2.25%. The
@@ -186,5 +198,41 @@ and the equivalence of the routed slice netlist with the patched RTL.
 ``make compact-faults`` showed each of the derivative's new checks failing
 on its faulty input.
 
-The DRC deck samples windows, and each level was drawn once, with the
-default seed. No other seed was run.
+The DRC deck samples windows of each layout. Three more draws at each
+level (``--only drc --seed`` 2 to 4, each in its own folder) found no
+marker in a judged rule, as the release runs had not. The windows that the
+draws covered were read from their window clips by
+``scripts/drc_windows.py``, at 18 x 7 windows in the slice and 36 x 24 at
+the top.
+
+=======  ==================  =====================
+Level    Windows per draw    Four draws together
+=======  ==================  =====================
+Slice    36 of 126           59 of 126
+Top      173 of 864          359 of 864
+=======  ==================  =====================
+
+So 67 of the slice's windows and 505 of the top's have not been checked.
+
+4. Release 1.1
+==============
+
+``make signoff`` of commit b6dc933 ran in a fresh clone with an empty
+build folder and an empty HOME, with 8 threads for the layout tool and 8
+cores for sign-off. It built release 1.0 and the derivative from their
+sources and signed off release 1.0 first (``make signoff-1.0``), so its
+four configurations are judged as before the derivative was added:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ctn_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ctn_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check of the closed, late-change and compact layouts passed, and
+the run ended with exit status 0 after 98 minutes. The final DEF files of
+all six levels were identical to those of the recorded runs, and so were
+the sign-off figures.
