@@ -66,8 +66,14 @@ level_top = $(or $($(1)_TOP),$(1))
 level_sdc = constraints/$(call level_top,$(1)).sdc
 level_rtl = $(or $($(1)_RTL_FILES),$(RTL_FILES))
 
+# A level's settings can give its constraints variables (sdc_variables, as
+# name and value pairs), which every step gets in its environment.
+level_sdc_vars = $(shell awk '/^set sdc_variables/ {gsub(/[{}]/, ""); for (i = 3; i < NF; i += 2) printf "%s=%s ", $$i, $$(i + 1)}' \
+  flow/levels/$(1).tcl)
+
 # Environment of every step of a level
 level_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) TOP=$(call level_top,$(1)) SDC=$(call level_sdc,$(1)) \
+  $(call level_sdc_vars,$(1)) \
   RTL_FILES="$(call level_rtl,$(1))" BLACK_BOXES="$($(1)_BLACK_BOXES)" \
   SYNTH_LIBS="$($(1)_SYNTH_LIBS)" SYNTH_LEFS="$($(1)_SYNTH_LEFS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
@@ -394,3 +400,8 @@ include eco/eco.mk
 # Compact derivative
 # ----------------------------------------------------------------------------
 include compact/compact.mk
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+include speed/speed.mk

@@ -15,10 +15,19 @@ if {![info exists MODE]} {
 }
 source /opt/signoff/sdc.tcl
 
+# The period and the port budget of the functional mode come from variables
+# of the mode, Tcl or environment ones, whose defaults are release 1.0's: a
+# speed grade sets CORE_PERIOD and SLICE_PORT_DELAY, in ps.
+foreach {name default} {CORE_PERIOD 888.9 SLICE_PORT_DELAY 450} {
+  if {![info exists $name]} {
+    set $name [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set core_period [expr {$MODE eq "shift" ? 10000.0 : 888.9}]
+set core_period [expr {$MODE eq "shift" ? 10000.0 : double($CORE_PERIOD)}]
 
 create_clock -name core_clk -period $core_period [get_ports clk]
 
@@ -69,7 +78,7 @@ set outputs [get_ports {out_* st_rdata[*] st_done scan_out[*]}]
 
 # Every slice port is registered on both sides of the boundary, the chain
 # ports too. The enables carry a delay although case analysis holds them.
-set port_delay [expr {$MODE eq "shift" ? 3000 : 450}]
+set port_delay [expr {$MODE eq "shift" ? 3000 : $SLICE_PORT_DELAY}]
 
 set_input_delay  {*}$outside -max $port_delay $inputs
 set_input_delay  {*}$outside -min 0           $inputs

@@ -15,13 +15,26 @@ if {![info exists MODE]} {
 }
 source /opt/signoff/sdc.tcl
 
+# The periods of the functional mode and the reset bound come from variables
+# of the mode, Tcl or environment ones, whose defaults are release 1.0's: a
+# speed grade sets CORE_PERIOD and AXI_PERIOD, in ps. The reset bound is one
+# core period unless RESET_BOUND says otherwise.
+foreach {name default} {CORE_PERIOD 888.9 AXI_PERIOD 1777.8} {
+  if {![info exists $name]} {
+    set $name [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+  }
+}
+if {![info exists RESET_BOUND]} {
+  set RESET_BOUND [expr {[info exists ::env(RESET_BOUND)] ? $::env(RESET_BOUND) : $CORE_PERIOD}]
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 # axi_clk is divided from core_clk outside the block, with its rising edges
 # on every other core_clk rising edge, so the two are timed as one family.
-set core_period [expr {$MODE eq "shift" ? 10000.0 : 888.9}]
-set axi_period  [expr {$MODE eq "shift" ? 10000.0 : 1777.8}]
+set core_period [expr {$MODE eq "shift" ? 10000.0 : double($CORE_PERIOD)}]
+set axi_period  [expr {$MODE eq "shift" ? 10000.0 : double($AXI_PERIOD)}]
 
 create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name axi_clk  -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports axi_aclk]
@@ -140,8 +153,8 @@ if {$MODE eq "shift"} {
   set_input_delay {*}$axi_outside  -max 3000 [get_ports axi_aresetn]
   set_input_delay {*}$axi_outside  -min 0    [get_ports axi_aresetn]
 } else {
-  set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $RESET_BOUND -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
-  set_max_delay 888.9 -ignore_clock_latency -from [get_ports axi_aresetn]
+  set_max_delay $RESET_BOUND -ignore_clock_latency -from [get_ports axi_aresetn]
   set_false_path -hold -from [get_ports axi_aresetn]
 }
