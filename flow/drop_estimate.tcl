@@ -18,25 +18,45 @@ foreach layer {M8 M9} {
 # ----------------------------------------------------------------------------
 # Loads
 # ----------------------------------------------------------------------------
-# Only the macros draw current, each its own budget: the slice its signed-off
-# power and each SRAM the figure of the requirements.
+# Each macro draws its budget: the slice its signed-off power and each SRAM
+# the figure of the requirements. The file that DROP_BUDGETS names can give
+# other budgets (drop_macro_power, in W) and a power for the level's own
+# cells (drop_cell_power), which is shared out by area; by default the cells
+# draw nothing.
 set block [ord::get_db_block]
-set macro_power {
-  ctn_slice        0.0588
-  fakeram7_256x256 0.012
+if {[info exists ::env(DROP_BUDGETS)]} {
+  source $::env(DROP_BUDGETS)
 }
+if {![info exists drop_macro_power]} {
+  set drop_macro_power {
+    ctn_slice        0.0588
+    fakeram7_256x256 0.012
+  }
+}
+set cell_watts [expr {[info exists drop_cell_power] ? $drop_cell_power : 0.0}]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $drop_macro_power [$master getName]] && [$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+
 set total 0.0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power $master]} {
-    set watts [dict get $macro_power $master]
-    set total [expr {$total + $watts}]
+  set master [$inst getMaster]
+  if {[dict exists $drop_macro_power [$master getName]]} {
+    set watts [dict get $drop_macro_power [$master getName]]
+  } elseif {[$master getType] eq "CORE" && $cell_area > 0} {
+    set watts [expr {$cell_watts * [$master getWidth] * [$master getHeight] / $cell_area}]
   } else {
     set watts 0.0
   }
+  set total [expr {$total + $watts}]
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
-puts [format "macro load %.1f mW" [expr {$total * 1000.0}]]
+puts [format "load %.1f mW, of which cells %.1f mW" [expr {$total * 1000.0}] [expr {$cell_watts * 1000.0}]]
 
 # ----------------------------------------------------------------------------
 # Feed points

@@ -168,6 +168,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
   > $reports/setup_${mode}_${corner}.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $reports/hold_${mode}_${corner}.txt
+# FLAT_ENDPOINTS asks for every setup endpoint below zero, one path each.
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+    -format summary > $reports/endpoints_${mode}_${corner}.txt
+}
 set handle [open $reports/annotation_${mode}_${corner}.txt w]
 puts $handle $annotation
 close $handle
