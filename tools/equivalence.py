@@ -34,7 +34,7 @@ def without_scan_output(source, target):
     with open(source) as handle:
         text = handle.read()
     header_end = text.index(");")
-    header = re.sub(rf"\b{SCAN_OUTPUT}\s*,\s*|,\s*{SCAN_OUTPUT}\b(?=\s*\))", "", text[:header_end])
+    header = re.sub(rf"\b{SCAN_OUTPUT}\s*,\s*|,\s*{SCAN_OUTPUT}\b(?=\s*(?:\)|$))", "", text[:header_end])
     body = re.sub(rf"^(\s*)output(\s+\[[^\]]+\])?\s+{SCAN_OUTPUT};", r"\1wire\2 " + SCAN_OUTPUT + ";",
                   text[header_end:], count=1, flags=re.M)
     if header == text[:header_end] or body == text[header_end:]:
@@ -65,7 +65,9 @@ def main():
         reference += ["--lib", lib]
     for box in os.environ.get("BLACK_BOXES", "").split():
         reference += ["--blackbox", box]
-    reference += os.environ["RTL_FILES"].split()
+    # REFERENCE_RTL_FILES proves the netlist against other sources, as a
+    # speed grade's netlist is proved against the late change's RTL.
+    reference += os.environ.get("REFERENCE_RTL_FILES", os.environ["RTL_FILES"]).split()
     with open(os.path.join(work, "ref.log"), "w") as log:
         if subprocess.call(reference, stdout=log, stderr=subprocess.STDOUT):
             raise SystemExit(f"reference failed, see {work}/ref.log")
