@@ -295,15 +295,26 @@ def check_scan(report, design, cells, config):
                 return (inst, pin)
         return None
 
-    def through_buffers(net):
-        """Nets reached from net through buffers, the net itself first."""
-        found = [net]
+    def through_drivers(net, inverted=False):
+        """Nets reached from net through buffers and inverters, the net
+        itself first, each with whether it holds the complement."""
+        found = [(net, inverted)]
         for inst, pin in loads(net):
-            if components[inst]["master"].startswith("BUF") and pin == "A":
+            master = components[inst]["master"]
+            if master.startswith(("BUF", "INV")) and pin == "A":
                 output = net_of.get((inst, "Y"))
                 if output:
-                    found.extend(through_buffers(output))
+                    found.extend(through_drivers(output, inverted != master.startswith("INV")))
         return found
+
+    def through_buffers(net):
+        """Nets that carry net's value: through buffers and inverter pairs.
+        A scan input behind an odd number of inverters is reported."""
+        reached = through_drivers(net)
+        for candidate, inverted in reached:
+            if inverted and any(pin == "SI" for _, pin in loads(candidate)):
+                problems.append(f"a scan input behind an odd number of inverters, on {unescape(candidate)}")
+        return [candidate for candidate, inverted in reached if not inverted]
 
     def clock_port(inst):
         net = net_of.get((inst, "CLK"))
