@@ -18,6 +18,12 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# A level can keep its port buffers through this repair too, as the later
+# stages do (keep_port_buffers).
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  source flow/port_buffers.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------

@@ -43,10 +43,16 @@ foreach {lower upper cut_pitch} $core_connects {
 # Macro grids
 # ----------------------------------------------------------------------------
 # A grid may keep the core's straps closer to its macro than the rows are.
+# One that lists instances serves those alone, under a name of its own.
 foreach {master grid} $macro_grids {
   set halo [expr {[dict exists $grid halo] ? [dict get $grid halo] : $macro_halo}]
-  define_pdn_grid -macro -cells $master -name $master -voltage_domains CORE \
-    -halo [lrepeat 4 $halo]
+  if {[dict exists $grid instances]} {
+    define_pdn_grid -macro -instances [dict get $grid instances] -name $master -voltage_domains CORE \
+      -halo [lrepeat 4 $halo]
+  } else {
+    define_pdn_grid -macro -cells $master -name $master -voltage_domains CORE \
+      -halo [lrepeat 4 $halo]
+  }
   foreach {layer strap} [dict get $grid straps] {
     add_pdn_stripe -grid $master -layer $layer {*}[strap_options $strap]
   }
