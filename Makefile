@@ -139,7 +139,7 @@ $(BUILD_ROOT)/%/7_spares.def: $(BUILD_ROOT)/%/7_spares.sha
 	$(call python_run,flow/spares.py,$(@D)/6_scan_stitch.def,$(@D)/7_spares)
 
 $(BUILD_ROOT)/%/8_detail_place.sha: $(BUILD_ROOT)/%/7_spares.def FORCE
-	@$(STAMP) $@ $< flow/detail_place.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/detail_place.tcl flow/port_buffers.tcl $(COMMON)
 
 $(BUILD_ROOT)/%/8_detail_place.def: $(BUILD_ROOT)/%/8_detail_place.sha
 	$(call layout_run,flow/detail_place.tcl,$(@D)/7_spares.odb,$(@D)/8_detail_place)
