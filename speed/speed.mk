@@ -347,3 +347,19 @@ speed-handoff: speed-checks doc/slice_pins_1250.rst \
 	@mkdir -p $(SPEED_HANDOFF_DIR)/flat_timing
 	cp $(SPEED_CHECKS_DIR)/flat/reports/*.txt $(SPEED_HANDOFF_DIR)/flat_timing/
 	@echo "hand-off set of the speed grade in $(SPEED_HANDOFF_DIR)"
+
+# M7 signal nets over each slice against its supply straps, in the span
+# that the nets take and outside it
+$(SPEED_TOP_DIR)/reports/m7_crossings.txt: $(SPEED_TOP_DIR)/final.def speed/m7_crossings.py
+	$(PYTHON) speed/m7_crossings.py $< u_slice0 u_slice1 u_slice2 u_slice3 > $@
+	@cat $@
+
+# Cells, SLVT share and hold repair of both levels at each stage
+$(SPEED_DIR)/stage_figures.txt: $(SPEED_SLICE_DIR)/final.def $(SPEED_TOP_DIR)/final.def speed/stage_figures.py \
+  scripts/vt_share.py
+	$(PYTHON) speed/stage_figures.py $(SPEED_SLICE_DIR) $(SPEED_TOP_DIR) > $@
+	@cat $@
+
+.PHONY: speed-reports
+speed-reports: $(SPEED_DIR)/stage_figures.txt $(SPEED_TOP_DIR)/reports/m7_crossings.txt $(SPEED_ENDPOINTS) \
+  $(SPEED_TOP_DIR)/placed_drop.txt
