@@ -148,12 +148,22 @@ set keep_port_buffers    1
 # tile_ready into its enable. Left to the placer, they sat 190 um west
 # with the word select that they drive, and tile_ready's wire to them cost
 # the top its margin.
+#
+# At 0.8 ns tile_ready ends at the enables of the drain and flag gates, which
+# join the region. The detector's slot gates take det_valid into their
+# enables in the same way, and stay beside det_valid's pin at the west end
+# of the strip below the corner-turn row: left to the placer, they sat up to
+# 140 um east of it and missed by 35 ps in one run.
 set placement_regions {
   tile_output {
     {302.0 76.87 358.614 193.94}
     {u_tile_reader.tile_data* u_tile_reader.u_output_gate.u_icg u_tile_reader.tile_valid* u_tile_reader.tile_last*
      u_tile_reader.drain_word* u_tile_reader.drain_buffer* u_tile_reader.drain_quad* u_tile_reader.buffer_full*
-     u_tile_reader.tile_sent*}
+     u_tile_reader.tile_sent* u_tile_reader.u_drain_gate.u_icg u_tile_reader.g_full*.u_full_gate.u_icg}
+  }
+  detector_control {
+    {0.0 76.87 40.0 92.408}
+    {u_input.g_slot*.u_slot_gate.u_icg u_input.write_slot*}
   }
 }
 set min_routing_layer    M1
