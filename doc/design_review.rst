@@ -16,7 +16,9 @@ specification and the test or run that covers it. Findings 11 to 14 come
 from a second reading of the plan and the requirements, and findings 15 to
 19 from a reading of the signed-off layouts, constraints and records.
 Findings 20 to 24 come from a review of the plan of the compact derivative
-(Tobago-CTN design specification, section 16).
+(Tobago-CTN design specification, section 16), and findings 25 to 29 from a
+review of the plan of the speed grade (section 17), in which the paths,
+budgets and drop were computed again at 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,59 @@ Findings 20 to 24 come from a review of the plan of the compact derivative
        section 16.4).
      - ``compact/derive_top.py``, whose output CI compares with the
        committed settings, and the channel check of the derivative's top
+   * - 25
+     - The slice's limiting paths were named from the wrong records. The
+       closed slice's worst path, the bias decode and subtract into
+       ``mean_error_l3``, misses by 52.7 ps in the slice and 60.9 ps flat
+       at 0.8 ns, and a measure sized to the slice's own run leaves flat
+       timing short.
+     - high
+     - The released layouts are timed at 0.8 ns by analysis alone, at each
+       level and flat, and every endpoint group below zero is listed before
+       any measure is taken. Each measure is sized to its flat figure.
+     - ``make speed-released`` (record "Speed grade at 1.25 GHz: runs",
+       section 1), and flat timing at 0.8 ns on the speed grade's layouts
+       in ``make speed-checks``
+   * - 26
+     - The tile outputs and the AXI register writes sat within 3 ps of the
+       ``tile_ready`` path in release 1.0, so both miss by about 22 ps at
+       0.8 ns, and neither had a measure. The AXI crossing cannot take a
+       register.
+     - high
+     - Both groups have measures (section 17.4): the command capture ends
+       at a clock gate's enable, and the tile output registers stay beside
+       the pins on an early branch within the port-skew bound.
+     - sign-off's setup and port-skew items on ``tobago_ctn_1250``, and the
+       ``clears`` run of the locked bench
+   * - 27
+     - A registered ``tile_ready`` would step the drain counters twice or
+       repeat a word when ready falls or rises, since a word leaves in
+       every cycle at full rate.
+     - medium
+     - The live ``tile_ready`` stays the last term: it ends at the enables
+       of clock gates in front of the drain registers and buffer flags,
+       whose next states are formed from the present state alone, in the
+       tile region. No registered ready is offered.
+     - the ``gaps``, ``stall`` and ``workload`` runs of the locked bench on
+       the speed grade's RTL and netlists (sign-off's bench and gatesim)
+   * - 28
+     - The planned repair of the drop widened M8 and M9, which are already
+       full. The same netlist drops about 2.17% at the top against 2.25%.
+     - medium
+     - Denser M7 straps over the slices, kept out of the columns that the
+       AXI and scan nets cross on M7, with the slice's feed points derived
+       again from the routed top. The drop is estimated at the first
+       placement.
+     - ``make speed-drop``, the M7 crossing report, and sign-off's IR
+       check on both levels of the speed grade
+   * - 29
+     - The new period and slice budget sit in files shared with the
+       releases: a slice budget of 0.40 ns fails the released common
+       file's bound, and the bench would run at 0.8889 ns.
+     - medium
+     - The speed grade has its own design files and common files, and the
+       constraints take the periods, the slice budget and the reset bound
+       from mode variables whose defaults are release 1.0's values.
+     - sign-off's constraint and power-period items on the speed grade,
+       and releases 1.0 and 1.1 rebuilt to the same layouts in ``make
+       signoff``

@@ -129,3 +129,33 @@ and its grid, supply pins and IR shares are those of section 5.
 
 Apart from these figures, sections 1 to 6 apply to the derivative
 unchanged, the recovery of a frozen entry included.
+
+8 Speed grade
+=============
+
+The speed grade runs the design after the late change with ``clk`` at
+1.25 GHz (0.8 ns) and ``axi_aclk`` at 625 MHz (1.6 ns), divided by two from
+``clk`` as in section 1 (Tobago-CTN design specification, section 17).
+Its ports, pin order, latencies and register map are those of release 1.0,
+and sections 1 to 4 apply with the shorter periods. The reset lengths of
+section 2 count in cycles and stay as they are.
+
+The top's outside delays are those of release 1.0 in absolute time, 0.36 ns
+for ``det_*``, 0.45 ns for ``tile_*`` and 0.89 ns for ``s_axi_*``, so the
+chip's side must meet them at the shorter period. The slice's port budget
+is 0.40 ns each way against ``clk``. The 25 ps between the two clock ports
+of section 1 stands.
+
+``make speed-handoff`` builds its hand-off set in ``build/handoff_1250``,
+with the files of section 6 for each level, the flat timing reports at
+0.8 ns, and the slice's pin order and budgets in ``slice_pins_1250.rst``.
+The SDC of each mode is written with the speed grade's periods. The
+outlines, bump rows, supply pins and IR shares are those of section 5. The
+top's M7 straps over the slices stand at a pitch of 2.7 um outside the
+columns below the south pins, and the feed points of the slice's drop
+analysis are listed in signoff/ctn_slice_1250.sources.toml.
+
+The speed grade's set shares the cell names ``ctn_slice`` and
+``tobago_ctn`` with release 1.0's and the derivative's, and is an
+alternative to them. As in section 7, only one set may be loaded, and
+each view must be named by its path.

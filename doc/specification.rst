@@ -689,3 +689,129 @@ the compact slice's LEF, Liberty and GDS from that slice's build folder. The
 views of the derivative and of release 1.0 share the cell names
 ``ctn_slice`` and ``tobago_ctn``, since the testbenches instantiate the
 modules by name. The two sets are therefore never loaded together.
+
+17 Speed grade
+==============
+
+The speed grade is the design after the late change with the core clock at
+1.25 GHz (0.8 ns) and the AXI4-Lite clock at 625 MHz (1.6 ns), in the
+configurations ``ctn_slice_1250`` and ``tobago_ctn_1250``. The AXI clock is
+divided by two from the core clock and is synchronous with it, as in
+release 1.0. Its modules, instances, ports, pin order, clocks and modes are
+those of release 1.0, and every port behaves as the interface document
+states, cycle for cycle: a lane latency of 6 cycles, a statistics access
+latency of 3, the tile schedule of section 6 and the cycle in which a
+FRAME_ERR clear meets a framing error. The locked testbench therefore runs
+on the speed grade unchanged, at 0.8 ns.
+
+The speed grade is built from the late change's patched sources and
+release 1.0's outlines and floorplans, 174.312 x 75.87 um and
+358.614 x 270.81 um, which stand as ceilings on the die area. Its RTL
+changes are a patch of their own (speed/), applied by make to a copy of the
+patched sources. Releases 1.0 and 1.1 are still built and signed off
+unchanged beside it.
+
+17.1 Periods and throughput
+---------------------------
+
+At eight samples a cycle the block moves 10.0 Gsample/s against the
+8.192 Gsample/s needed, and one time sample of 1,024 input words takes
+1,024 of the 1,250 cycles in a microsecond. The lane latency of 6 cycles is
+4.8 ns.
+
+Every other target is that of release 1.0. Setup is timed at SS, 0.63 V,
+100 C with 5% OCV and 27 ps of uncertainty, hold at FF with 8 ps, scan
+shift at 100 MHz. The port budgets keep their outside delays in absolute
+time, and the IR shares, the SLVT share of at most 32%, the routing layers
+and the cell limits apply as written.
+
+17.2 Budgets
+------------
+
+Each top port keeps its outside delay, so its inside share loses the whole
+88.9 ps by which the period shrinks. The table below gives the inside share
+of each group at 0.8 ns. The shares count from the mean clock arrival at
+the port registers.
+
+============  ==========  =============  ==================================
+Ports         Clock       Outside delay  Inside share
+============  ==========  =============  ==================================
+``det_*``     core_clk    0.360 ns       0.8 - 0.360 - 0.027 = 0.413 ns
+``tile_*``    core_clk    0.450 ns       0.8 - 0.450 - 0.027 = 0.323 ns
+``s_axi_*``   axi_clk     0.890 ns       1.6 - 0.890 - 0.027 = 0.683 ns
+============  ==========  =============  ==================================
+
+Each slice port keeps half of the cycle less the flop and the channel
+wire, 0.40 ns each way against ``clk``. A crossing of the boundary then has
+0.8 - 0.027 - 0.40 = 0.373 ns on the other side, and flat timing of both
+levels confirms the split. The top's port registers must stay within 5% of
+the period of their mean clock arrival at every corner, which is 40 ps at
+0.8 ns.
+
+The constraints take the periods, the slice's port budget and the reset
+bound from variables of each mode (``CORE_PERIOD``, ``AXI_PERIOD``,
+``SLICE_PORT_DELAY`` and ``RESET_BOUND``, in ps), whose defaults are the
+values of release 1.0. The speed grade's level settings and sign-off
+configurations give 800, 1600 and 400 ps, and the reset bound follows the
+core period. The speed grade's design files give 0.8 and 1.6 ns, so that
+the bench and the power workload run at 0.8 ns.
+
+17.3 Power and IR drop
+----------------------
+
+The SRAMs' dynamic power scales with the clock. Each fakeram_256x64 is
+budgeted at 4 x 1.25 / 1.125 = 4.45 mW and each fakeram7_256x256 at
+12 x 1.25 / 1.125 = 13.34 mW, 249.1 mW for the 40 macros in all.
+
+Release 1.0's top dropped 1.95% at sign-off, so the same netlist would drop
+1.95 x 1.25 / 1.125 = 2.17% at the top, before the added SLVT, repair and
+hold cells, against its share of 2.25%. M8 and M9 are already as dense as
+the kit's rules allow, and the worst point lies inside the south-west
+slice, which is fed where the top's M7 straps cross its M6 pins. The speed
+grade therefore adds a second set of M7 straps over each slice, which
+halves their pitch to 2.7 um. The set stops 4 um short of the columns
+below the south pins (x = 144 to 214 um), where the AXI, scan and reset
+nets cross the south slices on M7, so that these columns keep release 1.0's
+straps and tracks. Each north slice has the straps of the slice below it,
+so that all four are fed at the crossings of the slice's own analysis.
+
+The drop is estimated at the first placement of the top with each macro
+at its budget at 0.8 ns (``make speed-drop``). The straps are densified
+because that estimate was above 2.1%.
+
+17.4 Logic
+----------
+
+At 0.8 ns the late change's netlist, synthesized for 0.8889 ns, missed by
+up to 68.6 ps in the slice and 33.8 ps at the top, flat (record "Speed
+grade at 1.25 GHz: runs", section 1). Synthesized again for 0.8 ns, the
+slice's RTL meets the period with no change, so the slice is built from the
+late change's sources as they are. The top's RTL changes in two units. No
+register is added or removed, and the register set and every port stay as
+they are.
+
+``tile_ready`` cannot be registered, since at full rate a word leaves in
+every cycle and a stepped counter would skip or repeat a word when ready
+falls or rises. It arrives 0.45 ns into the cycle and has 0.323 ns inside.
+In the tile reader the drain counters, ``tile_valid`` and ``tile_last``
+therefore sit behind a clock gate whose enable is ``advance``
+(``!tile_valid || tile_ready``), and each transpose buffer's full flag
+behind a gate of its own. Their next states are formed from the present
+state alone, so that ``tile_ready`` ends at these gates' enables and the
+output gate's, past the one OR gate that forms ``advance``. These gates
+and the output registers stay in the tile output region beside the east
+pins. The detector's slot gates take ``det_valid`` into their enables in
+the same way, and stay with the slot pointer in a region of 40 x 15.5 um
+beside ``det_valid``'s pin, at the west end of the strip below the
+corner-turn row.
+
+The AXI command crosses from ``axi_clk`` to the core's command registers,
+and doc/interface.rst fixes the cycle in which a FRAME_ERR clear meets a
+framing error, so the crossing cannot take a register. The command
+registers of the register block therefore sit behind a clock gate whose
+enable is the start of a command, and ``request`` ends at that enable and
+not at the selects of 54 flops.
+
+The speed grade's netlist of each level, synthesized from its RTL, is
+proved equal to the late change's RTL (``make speed-rtl-equivalence``),
+and the routed slice netlist to the speed grade's RTL.

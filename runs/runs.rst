@@ -41,6 +41,13 @@ Compact first route    ``tobago_ctn``  routed         +6.7      0.0       +13.5 
 Compact clusters 32    ``tobago_ctn``  routed         +49.0     0.0       +12.7          unread    0         not taken
 Compact clusters 40    ``tobago_ctn``  routed         +20.9     0.0       not taken      unread    0         not taken
 Compact clusters 48    ``tobago_ctn``  routed         +35.1     0.0       +13.4          13        0         3,355.0
+Released at 0.8 ns     ``ctn_slice``   routed, timed  -68.6     -3,064.5  +10.1 flat     n/a       0         1,999.9
+Released at 0.8 ns     ``tobago_ctn``  routed, timed  -32.1     -974.8    +10.1 flat     n/a       0         3,259.0
+Speed first route      ``ctn_slice``   routed         +39.9     0.0       +10.4          7         0         1,993.7
+Speed first route      ``tobago_ctn``  routed         +13.8     0.0       +13.1          unread    0         3,238.1
+Speed M7 straps        ``tobago_ctn``  routed         -13.6     unread    not taken      unread    0         not taken
+Speed clock gates      ``tobago_ctn``  routed         +15.6     0.0       +13.5          unread    0         not taken
+Speed detector region  ``tobago_ctn``  routed         +20.4     0.0       +8.8           1         0         3,331.7
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -80,6 +87,16 @@ the top. The pictures ``ctn_slice_compact_layout.png``,
 ``tobago_ctn_compact_layout.png`` and ``tobago_ctn_compact_grid.png``
 show the derivative, and ``ctn_slice_compact_congestion.png`` the trial's
 congestion estimate.
+
+The record "Speed grade at 1.25 GHz: runs" gives the speed rows: the late
+change's layouts timed at 0.8 ns by analysis alone ("routed, timed", whose
+hold is flat timing's at FF), the first layouts at 0.8 ns, the denser M7
+straps over the slices, the clock gates of the top's port paths and the
+detector's region, and the sign-off of both speed grade levels. The speed
+rows' levels are built at the speed grade's configurations
+(``ctn_slice_1250``, ``tobago_ctn_1250``). The pictures
+``ctn_slice_1250_layout.png``, ``tobago_ctn_1250_layout.png``,
+``tobago_ctn_1250_grid.png`` and the two drop maps show the speed grade.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 floorplans of the routed levels: the slices with their orientation, the

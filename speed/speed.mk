@@ -363,3 +363,25 @@ $(SPEED_DIR)/stage_figures.txt: $(SPEED_SLICE_DIR)/final.def $(SPEED_TOP_DIR)/fi
 .PHONY: speed-reports
 speed-reports: $(SPEED_DIR)/stage_figures.txt $(SPEED_TOP_DIR)/reports/m7_crossings.txt $(SPEED_ENDPOINTS) \
   $(SPEED_TOP_DIR)/placed_drop.txt
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+runs/ctn_slice_1250_layout.png: $(SPEED_SLICE_DIR)/final.def scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram_256x64.lef
+
+runs/tobago_ctn_1250_layout.png: $(SPEED_TOP_DIR)/final.def $(SPEED_SLICE_DIR)/views/done scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(SPEED_SLICE_DIR)/views/ctn_slice.lef
+
+runs/tobago_ctn_1250_grid.png: $(SPEED_TOP_DIR)/final.def $(SPEED_SLICE_DIR)/views/done scripts/layout_picture.py
+	$(PICTURE) $< $@ --grid --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(SPEED_SLICE_DIR)/views/ctn_slice.lef
+
+runs/ctn_slice_1250_drop.png: $(BUILD_ROOT)/signoff/ctn_slice_1250/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,ctn_slice_1250) --bin 1.5 --zoom 2
+
+runs/tobago_ctn_1250_drop.png: $(BUILD_ROOT)/signoff/tobago_ctn_1250/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,tobago_ctn_1250) --bin 1.5 --zoom 1
+
+.PHONY: speed-pictures speed-drop-maps
+speed-pictures: runs/ctn_slice_1250_layout.png runs/tobago_ctn_1250_layout.png runs/tobago_ctn_1250_grid.png
+speed-drop-maps: runs/ctn_slice_1250_drop.png runs/tobago_ctn_1250_drop.png

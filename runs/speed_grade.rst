@@ -1,0 +1,182 @@
+===================================
+Speed grade at 1.25 GHz: runs
+===================================
+
+1. Released layouts at 0.8 ns
+=============================
+
+The layouts of the design after the late change (release 1.0's
+``ctn_slice_eco`` and ``tobago_ctn_eco``) were timed at 0.8 ns for the core
+and 1.6 ns for AXI4-Lite by timing analysis alone (``make speed-released``),
+with their extracted wires at the slow corner, scan flops, clock gates, OCV
+and uncertainty in. The slice was timed with its port budget of 0.40 ns, the
+top with the slice's views, and flat with both netlists and all four slice
+placements (``scripts/flat_timing.sh``). Every endpoint below zero was
+listed with its worst path and grouped by register
+(``speed/endpoint_groups.py``).
+
+The slice had 133 endpoints below zero in 23 groups, all in the lanes, and
+the top 64 in 10 groups. Flat timing found the same groups with the same
+slack in each of the four slices, 600 endpoints in 34 groups, and held hold
+at FF at +10.1 ps. The table below gives the groups down to -20 ps, and the
+top's groups in full.
+
+======================================  =========  ========  ==========================
+Endpoint group                          Level      Flat      Worst start point
+======================================  =========  ========  ==========================
+``gen_lane[1].u_lane.code_l6``          -68.6 ps   -68.6 ps  ``shift_code_l5``
+``gen_lane[0].u_lane.mean_error_l3``    -60.9 ps   -60.9 ps  ``ewma_shift``
+``gen_lane[1].u_lane.scaled_low_l4``    -49.6 ps   -49.6 ps  ``difference_l3``
+``gen_lane[0].u_lane.square_l5``        -48.8 ps   -48.8 ps  ``square_cross_l4``
+``gen_lane[1].u_lane.mean_error_l3``    -48.1 ps   -48.1 ps  ``ewma_shift``
+``gen_lane[1].u_lane.square_l5``        -43.8 ps   -43.8 ps  ``square_low_l4``
+``gen_lane[1].u_lane.product_l5``       -40.9 ps   -40.9 ps  ``scaled_low_l4``
+``gen_lane[0].u_lane.mean_next_l4``     -38.0 ps   -38.0 ps  ``mean_error_l3``
+``gen_lane[0].u_lane.variance_next_l7`` -32.4 ps   -32.4 ps  ``ewma_shift_l6``
+``gen_lane[1].u_lane.magnitude_l3``     -29.7 ps   -29.7 ps  ``stored_l2``
+``gen_lane[0].u_lane.variance_error_l6`` -28.2 ps  -28.2 ps  ``ewma_shift_l5``
+``gen_lane[1].u_lane.mean_next_l4``     -23.8 ps   -23.8 ps  ``ewma_shift_l3``
+``u_tile_reader.drain_quad``            -32.1 ps   -33.8 ps  ``tile_ready``
+``tile_data`` (ports)                   -29.8 ps   -31.6 ps  ``u_tile_reader.tile_data``
+``u_regs.data``                         -28.9 ps   -28.9 ps  ``u_axil_slave.request``
+``u_tile_reader.buffer_full``           -16.0 ps   -17.7 ps  ``tile_ready``
+``u_regs.address``                      -11.2 ps   -11.2 ps  ``u_axil_slave.request``
+``u_input.det_ready``                   -9.8 ps    -11.5 ps  ``det_valid``
+``u_regs.tiles``                        -5.0 ps    -5.0 ps   ``u_regs.tiles``
+``u_tile_reader.drain_buffer``          -3.5 ps    -5.2 ps   ``tile_ready``
+``u_input.g_slot[0].u_slot_gate``       -3.3 ps    -5.0 ps   ``det_valid``
+``u_input.g_slot[1].u_slot_gate``       -1.8 ps    -3.5 ps   ``det_valid``
+======================================  =========  ========  ==========================
+
+The slice's worst groups are the clip compare and code select into
+``code_l6`` and the bias decode and subtract into ``mean_error_l3``, as the
+plan names them. Flat timing of the late change's layouts reads the slice's
+own figures, so the 7 to 8 ps that the closed slice lost flat do not recur
+here. Every slice group starts and ends inside one lane stage, and the
+netlist was synthesized for 0.8889 ns, at which the whole lane met timing
+with at most 64 ps to spare.
+
+2. First layouts at 0.8 ns
+==========================
+
+Both levels were synthesized again at 0.8 ns from the late change's sources
+with no RTL change, and laid out with release 1.0's floorplans and flow
+(``make speed``). The slice met the period at every stage, with +39.9 ps
+at the slow corner after routing and an SLVT share of 10.1%, so its RTL
+was left as it is. The top met it by +13.8 ps, with ``tile_ready`` to the
+drain counters as its worst path, as in release 1.0.
+
+Sign-off of these layouts gave the following. The slice passed every check
+but its record, with +40.9 ps of setup, +10.0 ps of hold, 0.32% of drop and
+65.1 mW. The top failed three checks besides its record.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+         fail rules/Lef58EolKeepOut/M5: 12 in .../routing/violations.txt: inst:u_slice0 and
+         net1918 at 66.231 195.180 um, inst:u_slice0 and net3385 at 89.409 195.180 um, ...
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: det_valid
+   FAIL  levels       0 of 1 items passed
+   figures: ... power_mw=399.37 setup_slack_ns=0.026496 hold_slack_ns=0.012322
+            ir_drop_pct=2.162 port_skew_ns=0.024
+
+The routing markers are the end-of-line keep-outs beside the north slices'
+pins that the compact derivative met: the abstract's pin windows leave
+slivers of obstruction thinner than the minimum width. The speed grade's
+slice views drop them as the derivative's do (37 on M5). The unbuffered
+``det_valid`` came from the first setup repair at placement, which took
+out the port's buffer on the way to ``det_ready``. The later stages keep
+port buffers, but that one had gone before them. The speed grade's top now
+keeps its port buffers from placement on (``keep_port_buffers``). The
+levels check failed because the slice's own run had failed its record.
+
+3. Drop and the M7 straps
+=========================
+
+The drop was estimated on the placed top (``make speed-drop``), fed from
+its bumps, with each slice at its own sign-off's 65.1 mW at 0.8 ns, each
+corner-turn SRAM at 13.34 mW and the top's own cells at 4.1 mW, shared by
+area. The same estimate on release 1.0's placed top, with its loads, reads
+1.32% against that release's signed-off 1.95%, so its figures are scaled
+by 1.95 / 1.32 = 1.48 to compare them with the 2.1% of the plan. All drop
+estimates rest on the SRAMs' budgets and are estimates.
+
+=============================  ==========  ==========  ===============
+Grid                           Estimate    Scaled      Sign-off
+=============================  ==========  ==========  ===============
+Release 1.0 at 1.125 GHz       1.32%       1.95%       1.95%
+Release 1.0's straps, 0.8 ns   1.46%       2.16%       2.16%
+Denser M7 over the slices      1.36%       2.01%       1.87%
+=============================  ==========  ==========  ===============
+
+The first estimate lay above 2.1%, so the M7 straps over the slices were
+made denser. A second set at half the pitch over every slice stopped the
+pin placement (``no free M7 track left on the south edge for
+s_axi_rdata[31]``), since the south pins lie over the south slices and
+each keeps 0.6 um from a strap. The second set was therefore kept out of
+the columns below the south pins, x = 144 to 214 um, where it stops 4 um
+short. With the north slices at the full density, the slice's own analysis
+would have been fed at denser crossings than the south slices have, so each
+north slice takes the straps of the slice below it.
+
+The M7 signal nets over the slices were counted on the routed top
+(``speed/m7_crossings.py``). All of them cross the south slices within the
+columns, which keep release 1.0's straps.
+
+============  ======  ====================  ===============  ================
+Slice         Nets    Span of the nets      Straps in span   Straps outside
+============  ======  ====================  ===============  ================
+``u_slice2``  73      144.016 to 174.224    11 (11)          105 (53)
+``u_slice3``  70      184.080 to 212.112    11 (11)          103 (53)
+============  ======  ====================  ===============  ================
+
+Release 1.0's figures are in parentheses. The slice's feed points were
+derived again from the routed top (signoff/ctn_slice_1250.sources.toml,
+1,624 points against 896), and the slice's drop stayed at 0.32%.
+
+4. The top's port paths
+=======================
+
+With the denser grid the top's placement moved, and the flow's worst path,
+``tile_ready`` to ``drain_quad``, fell to -13.6 ps. The path showed its
+cause plainly: after the port's input buffer and a 37 ps hold buffer,
+``advance`` (``!tile_valid || tile_ready``) formed at 26 ps, and nine
+further gates of the counters' increment and wrap lay behind it, because
+synthesis had put ``advance`` first. The tile reader was changed three
+times, each time placed and routed with the plan's tile region and timed
+at the slow corner.
+
+=================================================  ==============  =============  ============
+Change                                             Drain counters  Output gate    Slot gates
+=================================================  ==============  =============  ============
+None                                               -13.6 ps        -2.0 ps        +37.5 ps
+``tile_ready`` as the last select of sums          -4.5 ps         -19.5 ps       -35.4 ps
+Next states from a step enable                     -17.0 ps        above +60 ps   above +60 ps
+Drain registers and flags behind clock gates       +23.9 ps        +16.4 ps       +15.6 ps
+The same, with the detector's gates by its pin     +52.2 ps        +20.4 ps       +34.9 ps
+=================================================  ==============  =============  ============
+
+Forming the next states as sums with ``tile_ready`` as the last select
+still left a mux in front of every drain register, and its placement
+pulled the detector's slot gates away from their pin, 140 um east of
+``det_valid``. The change that closed puts the drain counters,
+``tile_valid`` and ``tile_last`` behind one clock gate enabled by
+``advance``, and each buffer's full flag behind a gate of its own, whose
+enable is the release or capture of that buffer. The next states are
+formed from the present state alone, so that ``tile_ready`` ends at four
+gate enables. The gates join the tile output region. The detector's slot
+gates take ``det_valid`` into their enables in the same way, and a region
+of 40 x 15.5 um at the west end of the strip below the corner-turn row now
+holds them and the slot pointer beside ``det_valid``'s pin.
+
+The register block's command registers were put behind a clock gate whose
+enable is the start of a command, so that ``request``, which crosses from
+``axi_clk``, ends at that enable and not at the selects of 54 flops. The
+crossing to ``u_regs.data`` went from +27.4 ps to more than +60 ps.
+
+No register was added or removed. Both levels' netlists, synthesized from
+the speed grade's RTL, were proved equal to the late change's RTL
+(``make speed-rtl-equivalence``), and the locked testbench passed on the
+changed RTL, every run of it, in sign-off's bench and on both netlists in
+its gate-level runs.
