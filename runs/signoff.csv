@@ -13,6 +13,20 @@ ctn_slice,setup_slack_ns,0.036173
 ctn_slice,synth_cells,10709
 ctn_slice,timed_endpoints,11434
 ctn_slice,wire_length_um,112341
+ctn_slice_1250,bench_cycles,19535
+ctn_slice_1250,bench_samples_per_cycle,8
+ctn_slice_1250,cell_area_um2,1993.73
+ctn_slice_1250,core_area_um2,5694.77
+ctn_slice_1250,die_area_um2,13225.1
+ctn_slice_1250,excepted_endpoints,0
+ctn_slice_1250,exceptions,4
+ctn_slice_1250,hold_slack_ns,0.009966
+ctn_slice_1250,period_ns,0.8
+ctn_slice_1250,power_mw,65.1383
+ctn_slice_1250,setup_slack_ns,0.040878
+ctn_slice_1250,synth_cells,10923
+ctn_slice_1250,timed_endpoints,11466
+ctn_slice_1250,wire_length_um,115285
 ctn_slice_compact,bench_cycles,19535
 ctn_slice_compact,bench_samples_per_cycle,8
 ctn_slice_compact,cell_area_um2,1991.85
@@ -56,6 +70,21 @@ tobago_ctn,setup_slack_ns,0.064152
 tobago_ctn,synth_cells,8255
 tobago_ctn,timed_endpoints,19790
 tobago_ctn,wire_length_um,380200
+tobago_ctn_1250,bench_cycles,19535
+tobago_ctn_1250,bench_samples_per_cycle,8
+tobago_ctn_1250,cell_area_um2,3331.75
+tobago_ctn_1250,core_area_um2,41925.6
+tobago_ctn_1250,die_area_um2,97116.3
+tobago_ctn_1250,excepted_endpoints,16
+tobago_ctn_1250,exceptions,8
+tobago_ctn_1250,hold_slack_ns,0.009356
+tobago_ctn_1250,max_delays_ns,0.8
+tobago_ctn_1250,period_ns,0.8
+tobago_ctn_1250,power_mw,399.189
+tobago_ctn_1250,setup_slack_ns,0.024052
+tobago_ctn_1250,synth_cells,8202
+tobago_ctn_1250,timed_endpoints,19798
+tobago_ctn_1250,wire_length_um,401441
 tobago_ctn_compact,bench_cycles,19535
 tobago_ctn_compact,bench_samples_per_cycle,8
 tobago_ctn_compact,cell_area_um2,3355.02
