@@ -812,6 +812,9 @@ registers of the register block therefore sit behind a clock gate whose
 enable is the start of a command, and ``request`` ends at that enable and
 not at the selects of 54 flops.
 
-The speed grade's netlist of each level, synthesized from its RTL, is
-proved equal to the late change's RTL (``make speed-rtl-equivalence``),
-and the routed slice netlist to the speed grade's RTL.
+These gates add the tile reader's drain state and buffer flags and the
+register block's command capture to the gated groups of section 10, with
+``scan_en`` as their test enable. The speed grade's netlist of each level,
+synthesized from its RTL, is proved equal to the late change's RTL
+(``make speed-rtl-equivalence``), and the routed slice netlist to the speed
+grade's RTL.

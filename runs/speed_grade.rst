@@ -180,3 +180,71 @@ the speed grade's RTL, were proved equal to the late change's RTL
 (``make speed-rtl-equivalence``), and the locked testbench passed on the
 changed RTL, every run of it, in sign-off's bench and on both netlists in
 its gate-level runs.
+
+5. Sign-off
+===========
+
+Both speed grade levels were signed off in whole runs with ``--record``
+(commit e5f46af's layouts, unchanged since). The slice gave SIGNOFF PASS
+with 28 checks passed, and the top, whose level check read the slice's
+report, with 29.
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=65.138 period_ns=0.8 setup_slack_ns=0.040878 hold_slack_ns=0.009966
+   SIGNOFF PASS tobago_ctn_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=399.19 period_ns=0.8 setup_slack_ns=0.024052 hold_slack_ns=0.009356
+
+The table below gives the figures of both runs and those of the own checks
+(``make speed-checks``).
+
+==============================  ================  ================
+Figure                          Slice             Top
+==============================  ================  ================
+Setup at SS, 0.8 ns             +40.9 ps          +24.1 ps
+Hold at FF                      +10.0 ps          +9.4 ps
+Port skew (bound 40 ps)         4.9 ps            35.0 ps
+Clock skew                      12.4 ps           51.4 ps
+Static IR drop                  0.32%             1.87%
+Power (estimate)                65.1 mW           399.2 mW
+Cells after synthesis           10,923            8,202
+Mutants, all and control        30/30, 20/20      30/30, 20/20
+Coverage, lines and branches    100%, 100%        100%, 100%
+Flat timing, setup and hold     +28.8 ps, +9.4 ps (own check, every corner and mode)
+SLVT share                      10.1%             14.2%
+==============================  ================  ================
+
+The SLVT share and the hold repair at each stage were counted by
+``speed/stage_figures.py``. The top's clock tree and its repairs took most
+of the hold buffers, and the global route's repair the most SLVT.
+
+================  ==============  ============  ============  ==============
+Level             Stage           Cells         SLVT          Hold buffers
+================  ==============  ============  ============  ==============
+``ctn_slice``     synthesis       10,923        12.7%         0
+``ctn_slice``     placement       11,496        9.5%          0
+``ctn_slice``     clock tree      12,682        10.8%         980
+``ctn_slice``     global route    13,608        10.1%         1,906
+``ctn_slice``     routed          13,608        10.1%         1,906
+``tobago_ctn``    synthesis       8,202         1.7%          0
+``tobago_ctn``    placement       13,871        10.4%         0
+``tobago_ctn``    clock tree      17,950        10.6%         3,926
+``tobago_ctn``    global route    25,083        14.2%         6,461
+``tobago_ctn``    routed          25,083        14.2%         6,461
+================  ==============  ============  ============  ==============
+
+The hold buffers are those that stand in the stage's database. Release
+1.0's levels held 2,063 and 5,353.
+
+The slice's mutants survive at a release as in release 1.0. A release run
+counts only the design file's bench, which is the top's, and two slice
+mutants (``stat_banks.sv`` lines 53 and 56) are caught only by the slice's
+bench. The design file's bench was set to the slice bench in a scratch
+configuration: the two were caught, but a third (the reset of the lanes'
+valid chain, ``norm_lane.sv`` line 77) then survived, so the control count
+stayed at 19 of 20, and the power check took its workload from the slice
+bench's ``access`` run (65.25 mW over 8,991 ns) instead of the top bench's
+workload. That is a gain from another test, and the configuration was left
+as it is. The top bench's twelve runs are already the most that a bench
+may have.
