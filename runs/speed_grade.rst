@@ -248,3 +248,17 @@ bench's ``access`` run (65.25 mW over 8,991 ns) instead of the top bench's
 workload. That is a gain from another test, and the configuration was left
 as it is. The top bench's twelve runs are already the most that a bench
 may have.
+
+The release bars were then run on both levels (``signoff run --release``),
+slice first. Both gave SIGNOFF PASS, the slice with 29 checks passed and
+the top with 30, and the record check found every figure as recorded. At
+the release the slice's mutants were 29 of 30 and 19 of 20, with the two
+``stat_banks.sv`` survivors, and the top's 30 of 30 and 20 of 20.
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The DRC deck ran at sign-off's own draw only, on both levels, with no
+judged marker.
