@@ -235,7 +235,17 @@ Level             Stage           Cells         SLVT          Hold buffers
 ================  ==============  ============  ============  ==============
 
 The hold buffers are those that stand in the stage's database. Release
-1.0's levels held 2,063 and 5,353.
+1.0's levels held 2,063 and 5,353. The flow's own timing at each stage is
+given below, setup at SS and hold at FF. Placement is timed with ideal
+clocks and before any hold repair, global route with the built tree and
+the router's estimates, and the routed levels with extracted wires.
+
+==============  ====================  ====================  ====================
+Level           Placement             Global route          Routed
+==============  ====================  ====================  ====================
+``ctn_slice``   +10.4 ps, +1.8 ps     +38.0 ps, +10.4 ps    +39.9 ps, +10.0 ps
+``tobago_ctn``  +22.2 ps, -15.0 ps    +17.7 ps, +15.0 ps    +20.4 ps, +8.8 ps
+==============  ====================  ====================  ====================
 
 The slice's mutants survive at a release as in release 1.0. A release run
 counts only the design file's bench, which is the top's, and two slice
