@@ -21,32 +21,32 @@ slack in each of the four slices, 600 endpoints in 34 groups, and held hold
 at FF at +10.1 ps. The table below gives the groups down to -20 ps, and the
 top's groups in full.
 
-======================================  =========  ========  ==========================
-Endpoint group                          Level      Flat      Worst start point
-======================================  =========  ========  ==========================
-``gen_lane[1].u_lane.code_l6``          -68.6 ps   -68.6 ps  ``shift_code_l5``
-``gen_lane[0].u_lane.mean_error_l3``    -60.9 ps   -60.9 ps  ``ewma_shift``
-``gen_lane[1].u_lane.scaled_low_l4``    -49.6 ps   -49.6 ps  ``difference_l3``
-``gen_lane[0].u_lane.square_l5``        -48.8 ps   -48.8 ps  ``square_cross_l4``
-``gen_lane[1].u_lane.mean_error_l3``    -48.1 ps   -48.1 ps  ``ewma_shift``
-``gen_lane[1].u_lane.square_l5``        -43.8 ps   -43.8 ps  ``square_low_l4``
-``gen_lane[1].u_lane.product_l5``       -40.9 ps   -40.9 ps  ``scaled_low_l4``
-``gen_lane[0].u_lane.mean_next_l4``     -38.0 ps   -38.0 ps  ``mean_error_l3``
-``gen_lane[0].u_lane.variance_next_l7`` -32.4 ps   -32.4 ps  ``ewma_shift_l6``
-``gen_lane[1].u_lane.magnitude_l3``     -29.7 ps   -29.7 ps  ``stored_l2``
-``gen_lane[0].u_lane.variance_error_l6`` -28.2 ps  -28.2 ps  ``ewma_shift_l5``
-``gen_lane[1].u_lane.mean_next_l4``     -23.8 ps   -23.8 ps  ``ewma_shift_l3``
-``u_tile_reader.drain_quad``            -32.1 ps   -33.8 ps  ``tile_ready``
-``tile_data`` (ports)                   -29.8 ps   -31.6 ps  ``u_tile_reader.tile_data``
-``u_regs.data``                         -28.9 ps   -28.9 ps  ``u_axil_slave.request``
-``u_tile_reader.buffer_full``           -16.0 ps   -17.7 ps  ``tile_ready``
-``u_regs.address``                      -11.2 ps   -11.2 ps  ``u_axil_slave.request``
-``u_input.det_ready``                   -9.8 ps    -11.5 ps  ``det_valid``
-``u_regs.tiles``                        -5.0 ps    -5.0 ps   ``u_regs.tiles``
-``u_tile_reader.drain_buffer``          -3.5 ps    -5.2 ps   ``tile_ready``
-``u_input.g_slot[0].u_slot_gate``       -3.3 ps    -5.0 ps   ``det_valid``
-``u_input.g_slot[1].u_slot_gate``       -1.8 ps    -3.5 ps   ``det_valid``
-======================================  =========  ========  ==========================
+========================================  ========  ========  ===========================
+Endpoint group                            Level     Flat      Worst start point
+========================================  ========  ========  ===========================
+``gen_lane[1].u_lane.code_l6``            -68.6 ps  -68.6 ps  ``shift_code_l5``
+``gen_lane[0].u_lane.mean_error_l3``      -60.9 ps  -60.9 ps  ``ewma_shift``
+``gen_lane[1].u_lane.scaled_low_l4``      -49.6 ps  -49.6 ps  ``difference_l3``
+``gen_lane[0].u_lane.square_l5``          -48.8 ps  -48.8 ps  ``square_cross_l4``
+``gen_lane[1].u_lane.mean_error_l3``      -48.1 ps  -48.1 ps  ``ewma_shift``
+``gen_lane[1].u_lane.square_l5``          -43.8 ps  -43.8 ps  ``square_low_l4``
+``gen_lane[1].u_lane.product_l5``         -40.9 ps  -40.9 ps  ``scaled_low_l4``
+``gen_lane[0].u_lane.mean_next_l4``       -38.0 ps  -38.0 ps  ``mean_error_l3``
+``gen_lane[0].u_lane.variance_next_l7``   -32.4 ps  -32.4 ps  ``ewma_shift_l6``
+``gen_lane[1].u_lane.magnitude_l3``       -29.7 ps  -29.7 ps  ``stored_l2``
+``gen_lane[0].u_lane.variance_error_l6``  -28.2 ps  -28.2 ps  ``ewma_shift_l5``
+``gen_lane[1].u_lane.mean_next_l4``       -23.8 ps  -23.8 ps  ``ewma_shift_l3``
+``u_tile_reader.drain_quad``              -32.1 ps  -33.8 ps  ``tile_ready``
+``tile_data`` (ports)                     -29.8 ps  -31.6 ps  ``u_tile_reader.tile_data``
+``u_regs.data``                           -28.9 ps  -28.9 ps  ``u_axil_slave.request``
+``u_tile_reader.buffer_full``             -16.0 ps  -17.7 ps  ``tile_ready``
+``u_regs.address``                        -11.2 ps  -11.2 ps  ``u_axil_slave.request``
+``u_input.det_ready``                     -9.8 ps   -11.5 ps  ``det_valid``
+``u_regs.tiles``                          -5.0 ps   -5.0 ps   ``u_regs.tiles``
+``u_tile_reader.drain_buffer``            -3.5 ps   -5.2 ps   ``tile_ready``
+``u_input.g_slot[0].u_slot_gate``         -3.3 ps   -5.0 ps   ``det_valid``
+``u_input.g_slot[1].u_slot_gate``         -1.8 ps   -3.5 ps   ``det_valid``
+========================================  ========  ========  ===========================
 
 The slice's worst groups are the clip compare and code select into
 ``code_l6`` and the bias decode and subtract into ``mean_error_l3``, as the
@@ -197,7 +197,8 @@ report, with 29.
    figures: ... power_mw=399.19 period_ns=0.8 setup_slack_ns=0.024052 hold_slack_ns=0.009356
 
 The table below gives the figures of both runs and those of the own checks
-(``make speed-checks``).
+(``make speed-checks``). Flat timing covers both levels together, in both
+modes at every corner.
 
 ==============================  ================  ================
 Figure                          Slice             Top
@@ -211,7 +212,8 @@ Power (estimate)                65.1 mW           399.2 mW
 Cells after synthesis           10,923            8,202
 Mutants, all and control        30/30, 20/20      30/30, 20/20
 Coverage, lines and branches    100%, 100%        100%, 100%
-Flat timing, setup and hold     +28.8 ps, +9.4 ps (own check, every corner and mode)
+Flat setup, both levels         +28.8 ps          (flat)
+Flat hold, both levels          +9.4 ps           (flat)
 SLVT share                      10.1%             14.2%
 ==============================  ================  ================
 
