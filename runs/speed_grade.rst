@@ -274,3 +274,30 @@ the release the slice's mutants were 29 of 30 and 19 of 20, with the two
 
 The DRC deck ran at sign-off's own draw only, on both levels, with no
 judged marker.
+
+6. Release 1.2
+==============
+
+``make signoff`` ran in a fresh clone of commit 1afb544, with an empty
+build folder and an empty HOME, in 125 minutes. It rebuilt every level of
+the three releases from the sources and gave SIGNOFF PASS at all eight
+configurations, and every own check passed, with an exit status of 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ctn_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ctn_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ctn_slice_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The DEF, GDS, netlist and SPEF of the six levels of releases 1.0 and 1.1
+(24 files) were identical to those of release 1.1's clean run at commit
+b6dc933, although the constraints, the placement stage and the grid
+script had changed, and the speed grade's eight files were identical to
+those of its recorded runs. CI on a clean clone of commit 98f4b66 passed in
+18.5 minutes at four threads, while two sign-off runs shared the machine.
+
