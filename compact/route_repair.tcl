@@ -18,7 +18,7 @@ set nets {}
 set handle [open $reports/route_drc.rpt]
 foreach line [split [read $handle] "\n"] {
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    if {[lsearch -exact $nets $name] < 0} {
+    if {[lsearch -exact $nets $name] < 0 && [[$block findNet $name] getSigType] ni {POWER GROUND}} {
       lappend nets $name
     }
   }
@@ -31,12 +31,13 @@ puts "route repair: [llength $nets] nets with markers: $nets"
 # ----------------------------------------------------------------------------
 # The slices' pins are M5 shapes on their edge, and the abstract leaves a
 # band along each edge open to the top's router. Pin access that jogs on the
-# layers below into that band meets the slice's own wires, so those layers
-# are closed there while the marked nets are routed again.
+# layers below into that band meets the slice's own wires, so at a level
+# with blocks those layers are closed there while the marked nets are routed
+# again.
 if {[llength $nets]} {
   set band [ord::microns_to_dbu 1.0]
   set blockages {}
-  foreach inst [$block getInsts] {
+  foreach inst [expr {[info exists block_master] ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] getName] ne $block_master} continue
     set box [$inst getBBox]
     set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]

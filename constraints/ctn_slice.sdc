@@ -17,8 +17,9 @@ source /opt/signoff/sdc.tcl
 
 # The period and the port budget of the functional mode come from variables
 # of the mode, Tcl or environment ones, whose defaults are release 1.0's: a
-# speed grade sets CORE_PERIOD and SLICE_PORT_DELAY, in ps.
-foreach {name default} {CORE_PERIOD 888.9 SLICE_PORT_DELAY 450} {
+# speed grade sets CORE_PERIOD and SLICE_PORT_DELAY, in ps, and a derivative
+# with other statistics memories names their cell in STATS_MACRO.
+foreach {name default} {CORE_PERIOD 888.9 SLICE_PORT_DELAY 450 STATS_MACRO fakeram_256x64} {
   if {![info exists $name]} {
     set $name [expr {[info exists ::env($name)] ? $::env($name) : $default}]
   }
@@ -54,9 +55,9 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The statistics SRAM has only a typical view, so its arcs take 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The statistics memory has only a typical view, so its arcs take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$STATS_MACRO]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$STATS_MACRO]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -81,3 +81,12 @@ if {[info exists ::env(ESTIMATES)]} {
 # Scan flops may be resized; only their plain twins and the kit's crowded
 # small cells stay barred.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFLQ* DHL* DLL* DFFASRHQN*}
+
+# A level's kept cells (kept_cells) and the nets that they drive stay as
+# they are through every repair. The flag is set in each session, since the
+# steps that edit a DEF lose it.
+if {[info exists kept_cells]} {
+  set kept [get_cells $kept_cells]
+  set_dont_touch $kept
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $kept -filter "direction == output"]]
+}

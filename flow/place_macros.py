@@ -38,7 +38,7 @@ def place_row(block, config):
     else:
         y = snap(float(row_y), M4_PITCH)
 
-    x = (die_width - row_width) / 2
+    x = float(config["macro_row_x"]) if "macro_row_x" in config else (die_width - row_width) / 2
     halo = layout_db.dbu(block, float(config["macro_halo"]))
     for index, (inst, orient) in enumerate(zip(macros, orients)):
         inst.setOrient(orient)

@@ -51,8 +51,9 @@ gates = settings.pairs(config.get("spare_gates", ""))
 flops = settings.pairs(config.get("spare_flops", ""))
 row_height = layout_db.dbu(block, 0.27)
 
+enable_pin = config.get("spare_enable_pin", "we_in")
 for lane, banks in enumerate(settings.split_list(config["spare_lanes"])):
-    enables = [macros[int(bank)].findITerm("we_in") for bank in settings.split_list(banks)]
+    enables = [macros[int(bank)].findITerm(enable_pin) for bank in settings.split_list(banks)]
     logic = cone(enables, CONE_DEPTH)
     if not logic:
         raise SystemExit(f"lane {lane}: no logic drives the write enables")
