@@ -1,0 +1,212 @@
+# ============================================================================
+# rf.mk - sources, levels and checks of the register-file derivative
+# ============================================================================
+
+RF_DIR       := $(BUILD_ROOT)/rf
+RF_SRC       := $(RF_DIR)/src
+RF_RTL       := $(sort $(wildcard rf/rtl/*.sv))
+RF_SLICE_DIR := $(BUILD_ROOT)/ctn_slice_rf
+RF_TOP_DIR   := $(BUILD_ROOT)/tobago_ctn_rf
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The late change's sources in a copy of their own, with the derivative's
+# RTL files over them. The design files name the register-file wrapper and
+# macro, then the copy.
+$(RF_DIR)/src.sha: FORCE
+	@mkdir -p $(RF_DIR)
+	@$(STAMP) $@ $(ECO_PATCHES) $(RF_RTL) eco/design_files.py rf/design_memories.py \
+	  $(shell find $(ECO_COPY) -type f | sort)
+
+$(RF_SRC)/done: $(RF_DIR)/src.sha
+	@echo "rf sources  $(RF_SRC)"
+	@rm -rf $(RF_SRC) && mkdir -p $(RF_SRC)
+	@cp -r $(ECO_COPY) $(RF_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(RF_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cp $(RF_RTL) $(RF_SRC)/rtl/
+	@rm $(RF_SRC)/rtl/sram_256x64.sv
+	@cd $(RF_SRC) && $(PYTHON) model/ctn_model.py --vectors > /dev/null && $(PYTHON) model/ctn_model.py --stream > /dev/null
+	@$(PYTHON) rf/design_memories.py $(RF_SRC) design.json designs/ctn_slice.json
+	@$(PYTHON) eco/design_files.py $(RF_SRC) design.json designs/ctn_slice.json
+	@touch $@
+
+RF_RTL_FILES := $(addprefix $(RF_SRC)/,$(subst rtl/sram_256x64.sv,rtl/regfile_128x64.sv,$(RTL_FILES)))
+$(RF_RTL_FILES): $(RF_SRC)/done ;
+
+.PHONY: rf-src
+rf-src: $(RF_SRC)/done
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+RF_MACRO := fakeregfile_128x64
+
+ctn_slice_rf_TOP                := ctn_slice
+ctn_slice_rf_RTL_FILES          := $(RF_RTL_FILES)
+ctn_slice_rf_MACRO_LEFS         := $(KIT)/lef/$(RF_MACRO).lef
+ctn_slice_rf_MACRO_LIBS_SLOW    := $(KIT)/lib/NLDM/$(RF_MACRO).lib
+ctn_slice_rf_MACRO_LIBS_FAST    := $(KIT)/lib/NLDM/$(RF_MACRO).lib
+ctn_slice_rf_MACRO_LIBS_TYPICAL := $(KIT)/lib/NLDM/$(RF_MACRO).lib
+ctn_slice_rf_SYNTH_LIBS         := $(KIT)/lib/NLDM/$(RF_MACRO).lib
+ctn_slice_rf_SYNTH_LEFS         := $(KIT)/lef/$(RF_MACRO).lef
+ctn_slice_rf_CLOCK_PORTS        := $(ctn_slice_CLOCK_PORTS)
+ctn_slice_rf_GDS_CELLS          := $(ctn_slice_GDS_CELLS)
+
+RF_SLICE_VIEWS := $(RF_SLICE_DIR)/views/ctn_slice.lef $(RF_SLICE_DIR)/views/ctn_slice_slow.lib \
+  $(RF_SLICE_DIR)/views/ctn_slice_typical.lib $(RF_SLICE_DIR)/views/ctn_slice_fast.lib
+
+tobago_ctn_rf_TOP                := tobago_ctn
+tobago_ctn_rf_RTL_FILES          := $(RF_RTL_FILES)
+tobago_ctn_rf_MACRO_LEFS         := $(KIT)/lef/fakeram7_256x256.lef $(RF_SLICE_DIR)/views/ctn_slice.lef
+tobago_ctn_rf_MACRO_LIBS_SLOW    := $(KIT)/lib/NLDM/fakeram7_256x256.lib $(RF_SLICE_DIR)/views/ctn_slice_slow.lib
+tobago_ctn_rf_MACRO_LIBS_FAST    := $(KIT)/lib/NLDM/fakeram7_256x256.lib $(RF_SLICE_DIR)/views/ctn_slice_fast.lib
+tobago_ctn_rf_MACRO_LIBS_TYPICAL := $(KIT)/lib/NLDM/fakeram7_256x256.lib $(RF_SLICE_DIR)/views/ctn_slice_typical.lib
+tobago_ctn_rf_SYNTH_LIBS         := $(tobago_ctn_SYNTH_LIBS)
+tobago_ctn_rf_SYNTH_LEFS         := $(tobago_ctn_SYNTH_LEFS)
+tobago_ctn_rf_BLACK_BOXES        := ctn_slice
+tobago_ctn_rf_LAYOUT_VIEWS       := $(RF_SLICE_VIEWS)
+tobago_ctn_rf_LAYOUT_DEPS        := $(RF_SLICE_DIR)/views/done
+tobago_ctn_rf_CLOCK_PORTS        := $(tobago_ctn_CLOCK_PORTS)
+tobago_ctn_rf_GDS_CELLS          := $(KIT_GDS) $(RF_SLICE_DIR)/final.gds
+
+$(RF_SLICE_DIR)/%: private STAGE_ENV = $(call level_env,ctn_slice_rf)
+$(RF_TOP_DIR)/%:   private STAGE_ENV = $(call level_env,tobago_ctn_rf)
+
+include tools/rf.mk
+
+RF_LEVELS := ctn_slice_rf tobago_ctn_rf
+
+# ----------------------------------------------------------------------------
+# Derived floorplan of the top
+# ----------------------------------------------------------------------------
+# The top's settings are written from a template by the derivation script
+# and committed. The spine keeps release 1.0's height and cells, and the
+# check writes the settings again and compares.
+RF_DERIVE := $(PYTHON) compact/derive_top.py --template rf/tobago_ctn_rf.tcl.in \
+  --slice-level ctn_slice_rf --top-limits signoff/tobago_ctn_rf.limits.toml --spine release
+
+.PHONY: rf-derive rf-derive-check
+rf-derive:
+	$(RF_DERIVE) --out flow/levels/tobago_ctn_rf.tcl
+
+rf-derive-check:
+	@mkdir -p $(RF_TOP_DIR)
+	@$(RF_DERIVE) --out $(RF_TOP_DIR)/derived_level.tcl > $(RF_TOP_DIR)/derived_level.txt
+	@cmp -s $(RF_TOP_DIR)/derived_level.tcl flow/levels/tobago_ctn_rf.tcl \
+	  && echo "PASS flow/levels/tobago_ctn_rf.tcl is the derivation's output" \
+	  || { echo "FAIL flow/levels/tobago_ctn_rf.tcl differs from the derivation (make rf-derive)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views of the slice
+# ----------------------------------------------------------------------------
+# As the other derivatives', the views drop the slivers that the pin
+# windows leave beside a pin.
+$(RF_SLICE_DIR)/views.sha: $(RF_SLICE_DIR)/final.def FORCE
+	@$(STAMP) $@ $< $(@D)/final.spef flow/views.tcl flow/abstract.py compact/abstract_trim.py tools/flow.mk \
+	  $(call COMMON_OF,ctn_slice_rf)
+
+$(RF_SLICE_DIR)/views/done: $(RF_SLICE_DIR)/views.sha
+	@mkdir -p $(@D)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow ABSTRACT_ARGS="$(ABSTRACT_ARGS)")
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
+	@$(PYTHON) flow/abstract.py $(@D)/ctn_slice_abstract.lef $(@D)/ctn_slice_windows.lef
+	@$(PYTHON) compact/abstract_trim.py $(KIT)/lef/asap7_tech_1x_201209.lef $(@D)/ctn_slice_windows.lef \
+	  $(@D)/ctn_slice.lef > $(@D)/abstract_trim.txt
+	@tail -1 $(@D)/abstract_trim.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+.PHONY: rf rf-synth rf-place rf-route
+rf-synth: $(foreach level,$(RF_LEVELS),$(BUILD_ROOT)/$(level)/synth.v)
+rf-place: $(foreach level,$(RF_LEVELS),$(BUILD_ROOT)/$(level)/8_detail_place.def)
+rf-route: $(foreach level,$(RF_LEVELS),$(BUILD_ROOT)/$(level)/12_detail_route.def)
+rf: $(foreach level,$(RF_LEVELS),$(BUILD_ROOT)/$(level)/final.def $(BUILD_ROOT)/$(level)/final.gds \
+  $(BUILD_ROOT)/$(level)/reports/final_figures.txt) $(RF_SLICE_DIR)/views/done $(RF_TOP_DIR)/views/done
+
+# ----------------------------------------------------------------------------
+# Route repair of the slice
+# ----------------------------------------------------------------------------
+# The router leaves a few markers at the register files' pins. The marked
+# nets are routed again after fill, and the final views are written from
+# that database.
+$(RF_SLICE_DIR)/13_1_repair.sha: $(RF_SLICE_DIR)/13_fill.def FORCE
+	@$(STAMP) $@ $< compact/route_repair.tcl $(call COMMON_OF,ctn_slice_rf)
+
+$(RF_SLICE_DIR)/13_1_repair.def: $(RF_SLICE_DIR)/13_1_repair.sha
+	$(call layout_run,compact/route_repair.tcl,$(@D)/13_fill.odb,$(@D)/13_1_repair,CORNERS="slow fast")
+
+$(RF_SLICE_DIR)/final.sha: $(RF_SLICE_DIR)/13_1_repair.def FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(call COMMON_OF,ctn_slice_rf)
+
+$(RF_SLICE_DIR)/final.def: $(RF_SLICE_DIR)/final.sha
+	$(call layout_run,flow/final.tcl,$(@D)/13_1_repair.odb,$(@D)/final)
+
+# ----------------------------------------------------------------------------
+# Feed points of the drop analyses
+# ----------------------------------------------------------------------------
+RF_SUPPLY_POINTS := $(RF_TOP_DIR)/supply_sources.toml $(RF_SLICE_DIR)/supply_sources.toml
+
+$(RF_TOP_DIR)/supply_sources.toml: $(RF_TOP_DIR)/final.def flow/supply_points.py flow/levels/tobago_ctn_rf.tcl
+	@echo "supply      $@"
+	@$(call level_env,tobago_ctn_rf) STAGE_IN=$< $(ODB_PYTHON) flow/supply_points.py bumps $@ \
+	  > $(RF_TOP_DIR)/logs/supply_bumps.log 2>&1 || { tail -20 $(RF_TOP_DIR)/logs/supply_bumps.log; exit 1; }
+
+$(RF_SLICE_DIR)/supply_sources.toml: $(RF_TOP_DIR)/final.def flow/supply_points.py flow/levels/tobago_ctn_rf.tcl
+	@echo "supply      $@"
+	@$(call level_env,tobago_ctn_rf) STAGE_IN=$< $(ODB_PYTHON) flow/supply_points.py crossings $@ \
+	  > $(RF_TOP_DIR)/logs/supply_crossings.log 2>&1 || { tail -20 $(RF_TOP_DIR)/logs/supply_crossings.log; exit 1; }
+
+# The committed copies in signoff/ are written from these by make rf-sources.
+.PHONY: rf-sources
+rf-sources: $(RF_SUPPLY_POINTS)
+	cp $(RF_SLICE_DIR)/supply_sources.toml signoff/ctn_slice_rf.sources.toml
+	cp $(RF_TOP_DIR)/supply_sources.toml signoff/tobago_ctn_rf.sources.toml
+
+# ----------------------------------------------------------------------------
+# Trial of the pin gaps
+# ----------------------------------------------------------------------------
+# The slice at the planned gaps and joins, through detailed routing, beside
+# the chosen row: nets and tracks of each gap, the congestion map from the
+# first global route's guides, and the read select's placed timing.
+RF_TRIAL_DIR := $(RF_DIR)/trial
+RF_TRIAL_LEVELS := ctn_slice_rf_trial ctn_slice_rf
+
+$(foreach name,TOP RTL_FILES MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL SYNTH_LIBS SYNTH_LEFS \
+  CLOCK_PORTS GDS_CELLS,$(eval ctn_slice_rf_trial_$(name) := $(ctn_slice_rf_$(name))))
+$(BUILD_ROOT)/ctn_slice_rf_trial/%: private STAGE_ENV = $(call level_env,ctn_slice_rf_trial)
+
+$(RF_TRIAL_DIR)/%.guide: $(BUILD_ROOT)/%/11_global_route.def compact/write_guides.tcl
+	@mkdir -p $(@D)/logs
+	$(call layout_run,compact/write_guides.tcl,$(BUILD_ROOT)/$*/11_global_route.odb,$(@D)/$*,LEVEL=$*)
+
+$(RF_TRIAL_DIR)/%_gaps.txt: $(RF_TRIAL_DIR)/%.guide rf/gap_tracks.py flow/levels/%.tcl
+	PYTHONPATH=flow $(PYTHON) rf/gap_tracks.py --def $(BUILD_ROOT)/$*/11_global_route.def --guide $< --level $* --out $@
+
+$(RF_TRIAL_DIR)/%_congestion.txt: $(RF_TRIAL_DIR)/%.guide scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --guide $< --def $(BUILD_ROOT)/$*/11_global_route.def \
+	  $(@D)/$*_congestion.png --summary $@
+
+$(RF_TRIAL_DIR)/%_read_select.txt: $(BUILD_ROOT)/%/8_detail_place.def rf/read_select.tcl
+	@mkdir -p $(@D)/logs
+	$(call layout_run,rf/read_select.tcl,$(BUILD_ROOT)/$*/8_detail_place.odb,$(@D)/$*_read_select,LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* REPORT=$@)
+
+$(RF_TRIAL_DIR)/%_markers.txt: $(BUILD_ROOT)/%/12_detail_route.def
+	@mkdir -p $(@D)
+	@{ grep -h "Overflow of the first routes\|Tightest area" $(BUILD_ROOT)/$*/logs/11_1_func.log; \
+	   grep -h "Violations left\|violations are left" $(BUILD_ROOT)/$*/logs/12_detail_route.log; \
+	   echo "markers after detailed routing: $$(grep -c 'violation type' $(BUILD_ROOT)/$*/reports/detail_route_drc.rpt)"; } > $@
+	@cat $@
+
+.PHONY: rf-trial
+rf-trial: $(foreach level,$(RF_TRIAL_LEVELS),$(RF_TRIAL_DIR)/$(level)_gaps.txt $(RF_TRIAL_DIR)/$(level)_congestion.txt \
+  $(RF_TRIAL_DIR)/$(level)_read_select.txt $(RF_TRIAL_DIR)/$(level)_markers.txt \
+  $(BUILD_ROOT)/$(level)/reports/place_figures.txt)
+	@cat $(foreach level,$(RF_TRIAL_LEVELS),$(RF_TRIAL_DIR)/$(level)_gaps.txt $(RF_TRIAL_DIR)/$(level)_markers.txt)
+
+include rf/checks.mk
