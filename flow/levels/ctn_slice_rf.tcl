@@ -19,10 +19,11 @@ set slvt_share_max       0.32
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Release 1.0's width for the trial, and the height that 56% gives the
-# register files and release 1.0's cells
+# Release 1.0's width, and the fewest rows that hold the register files and
+# the trial's placed cells at 56%: (4,494.3 + 1,793.7) / 0.56 / 174.312 um
+# = 64.42 um, so 239 rows
 set die_width            174.312
-set die_height           64.8
+set die_height           64.53
 set utilization_target   0.56
 set utilization_band     0.04
 

@@ -19,8 +19,8 @@ set slvt_share_max       0.32
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Release 1.0's width for the trial, and the height that 56% gives the
-# register files and release 1.0's cells
+# Release 1.0's width, and the height that 56% gives the register files
+# and release 1.0's placed cells
 set die_width            174.312
 set die_height           64.8
 set utilization_target   0.56

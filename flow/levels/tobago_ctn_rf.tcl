@@ -16,7 +16,7 @@ set clock_ports          {clk axi_aclk}
 # Two rows of register-file slices round release 1.0's spine, which keeps
 # its height, cells and utilization.
 set die_width            358.614
-set die_height           248.67
+set die_height           248.13
 set utilization_target   0.56
 set utilization_band     0.04
 
@@ -25,8 +25,8 @@ set utilization_band     0.04
 # tracks, so that the slices' pins lie on the top's tracks.
 set block_master         ctn_slice
 set block_places {
-  u_slice0 {0        183.87  R0}
-  u_slice1 {184.032  183.87  R0}
+  u_slice0 {0        183.6   R0}
+  u_slice1 {184.032  183.6   R0}
   u_slice2 {0        0       MX}
   u_slice3 {184.032  0       MX}
 }
@@ -34,7 +34,7 @@ set block_places {
 # Corner-turn macros across the middle of the spine, M[0][t] (MY) facing
 # M[1][t] (R0) over gap t
 set macro_master         fakeram7_256x256
-set macro_row_y          82.32
+set macro_row_y          82.08
 set macro_pair_gap       16.0
 set macro_back_gap       4.0
 set macro_halo           1.0
@@ -50,8 +50,8 @@ set macro_slots {
 # control, test, AXI clock and resets on the south edge at the channel
 set pin_group_gap        2.0
 set pin_spans {
-  west  {68.93 178.93}
-  east  {68.93 178.93}
+  west  {68.66 178.66}
+  east  {68.66 178.66}
   south {144 214}
 }
 set pin_groups {
@@ -115,7 +115,7 @@ set macro_grids {
 set bump_pitch           50.0
 set bump_pad             16.0
 set bump_point_step      2.0
-set bump_rows            {16.848 124.32 231.822}
+set bump_rows            {16.818 124.08 231.312}
 set block_supply_instance u_slice0
 
 # ----------------------------------------------------------------------------
@@ -132,7 +132,7 @@ set place_density        0.62
 # the top its margin.
 set placement_regions {
   tile_output {
-    {302 65.8 358.614 182.87}
+    {302 65.53 358.614 182.6}
     {u_tile_reader.tile_data* u_tile_reader.u_output_gate.u_icg u_tile_reader.tile_valid* u_tile_reader.tile_last*
      u_tile_reader.drain_word* u_tile_reader.drain_buffer* u_tile_reader.drain_quad* u_tile_reader.buffer_full*
      u_tile_reader.tile_sent*}
