@@ -6,3 +6,11 @@
 # outside the SRAMs' pattern.
 $(RF_SLICE_DIR)/%: private GDS_ARGS = -allow_empty {fake.*}
 $(RF_TOP_DIR)/%:   private GDS_ARGS = -allow_empty {fake.*}
+
+# $(call rf_bench_sim,FILE_LIST,TOP,LOG,PLUSARGS): a four-state run of a
+# slice bench with its assertions; LOG.status takes the exit code.
+define rf_bench_sim
+	@echo "simulation  $(3)"
+	@poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+	  --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1; echo $$? > $(3).status
+endef
