@@ -209,4 +209,153 @@ rf-trial: $(foreach level,$(RF_TRIAL_LEVELS),$(RF_TRIAL_DIR)/$(level)_gaps.txt $
   $(BUILD_ROOT)/$(level)/reports/place_figures.txt)
 	@cat $(foreach level,$(RF_TRIAL_LEVELS),$(RF_TRIAL_DIR)/$(level)_gaps.txt $(RF_TRIAL_DIR)/$(level)_markers.txt)
 
+# ----------------------------------------------------------------------------
+# Top netlist against the late change's RTL
+# ----------------------------------------------------------------------------
+# The top's register set is the release's, so its netlist, synthesized from
+# the derivative's sources with the slice as a black box, is proved against
+# the late change's RTL. The slice is judged by sign-off's equivalence with
+# its own RTL and by the benches.
+RF_RTL_PROOF := $(RF_DIR)/rtl_equivalence/tobago_ctn_rf/reports/equivalence.txt
+
+$(RF_RTL_PROOF): $(RF_TOP_DIR)/synth.v $(ECO_SRC)/done tools/equivalence.py
+	@mkdir -p $(@D)
+	@echo "equivalence $< against the late change's RTL"
+	@$(call level_env,tobago_ctn_rf) REFERENCE_RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS) $(EQUIV_TOOL) $< \
+	  $(RF_DIR)/rtl_equivalence/tobago_ctn_rf/work
+
+.PHONY: rf-rtl-equivalence
+rf-rtl-equivalence: $(RF_RTL_PROOF)
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# The derivative's slice through placement with its floorplan check, its
+# constraints and taps before routing, and the lock and design groups of
+# both configurations.
+.PHONY: ci-rf
+ci-rf: $(RF_SLICE_DIR)/reports/check_floorplan.txt rf-derive-check
+	@cat $(RF_SLICE_DIR)/reports/check_floorplan.txt
+	$(SIGNOFF) run signoff/ctn_slice_rf.toml --early $(RF_SLICE_DIR)/8_detail_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/ci_ctn_slice_rf_early
+	$(SIGNOFF) run signoff/ctn_slice_rf.toml --only lock,design -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/ci_ctn_slice_rf
+	$(SIGNOFF) run signoff/tobago_ctn_rf.toml --only lock,design -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/ci_tobago_ctn_rf
+
+ci: ci-rf
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The slice is signed off before its top, whose level check reads the
+# slice's report.
+.PHONY: signoff-rf
+signoff-rf: rf-handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/ctn_slice_rf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/tobago_ctn_rf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k rf-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off set of the derivative
+# ----------------------------------------------------------------------------
+# Release 1.0's set for the register-file slices, in a folder of its own.
+# The sets share the cell names ctn_slice and tobago_ctn and are never
+# loaded together.
+RF_HANDOFF_DIR := $(BUILD_ROOT)/handoff_rf
+
+$(RF_SLICE_DIR)/sdc/%.sdc: $(RF_SLICE_DIR)/final.def flow/write_sdc.tcl constraints/ctn_slice.sdc
+	@mkdir -p $(@D)/logs
+	$(call layout_run,flow/write_sdc.tcl,$(RF_SLICE_DIR)/final.odb,$(@D)/$*,MODE=$*)
+
+$(RF_TOP_DIR)/sdc/%.sdc: $(RF_TOP_DIR)/final.def flow/write_sdc.tcl constraints/tobago_ctn.sdc
+	@mkdir -p $(@D)/logs
+	$(call layout_run,flow/write_sdc.tcl,$(RF_TOP_DIR)/final.odb,$(@D)/$*,MODE=$*)
+
+doc/slice_pins_rf.rst: $(RF_SLICE_DIR)/final.def signoff/ctn_slice_rf.common.toml scripts/slice_pins.py
+	$(PYTHON) scripts/slice_pins.py $< signoff/ctn_slice_rf.common.toml $@ "make rf-handoff"
+
+# $(call rf_handoff_level,LEVEL,DIR)
+define rf_handoff_level
+	@mkdir -p $(RF_HANDOFF_DIR)/$(1)
+	cp $(2)/final.gds $(RF_HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/final.v $(RF_HANDOFF_DIR)/$(1)/$(1).v
+	cp $(2)/final.spef $(RF_HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(2)/final.odb $(RF_HANDOFF_DIR)/$(1)/$(1).odb
+	cp $(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_typical.lib $(2)/views/$(1)_fast.lib \
+	  $(RF_HANDOFF_DIR)/$(1)/
+	for mode in $(SDC_MODES); do cp $(2)/sdc/$$mode.sdc $(RF_HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc || exit 1; done
+endef
+
+.PHONY: rf-handoff
+rf-handoff: rf-checks rf-rtl-equivalence doc/slice_pins_rf.rst \
+  $(foreach mode,$(SDC_MODES),$(RF_SLICE_DIR)/sdc/$(mode).sdc $(RF_TOP_DIR)/sdc/$(mode).sdc)
+	@rm -rf $(RF_HANDOFF_DIR)
+	$(call rf_handoff_level,ctn_slice,$(RF_SLICE_DIR))
+	$(call rf_handoff_level,tobago_ctn,$(RF_TOP_DIR))
+	cp doc/slice_pins_rf.rst $(RF_HANDOFF_DIR)/ctn_slice/
+	@mkdir -p $(RF_HANDOFF_DIR)/flat_timing
+	cp $(RF_CHECKS_DIR)/flat/reports/*.txt $(RF_HANDOFF_DIR)/flat_timing/
+	@echo "hand-off set of the register-file derivative in $(RF_HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+runs/ctn_slice_rf_layout.png: $(RF_SLICE_DIR)/final.def scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/$(RF_MACRO).lef
+
+runs/tobago_ctn_rf_layout.png: $(RF_TOP_DIR)/final.def $(RF_SLICE_DIR)/views/done scripts/layout_picture.py
+	$(PICTURE) $< $@ --lef $(KIT)/lef/fakeram7_256x256.lef --lef $(RF_SLICE_DIR)/views/ctn_slice.lef
+
+runs/ctn_slice_rf_congestion.png: $(RF_TRIAL_DIR)/ctn_slice_rf_congestion.txt
+	cp $(RF_TRIAL_DIR)/ctn_slice_rf_congestion.png $@
+
+runs/ctn_slice_rf_trial_congestion.png: $(RF_TRIAL_DIR)/ctn_slice_rf_trial_congestion.txt
+	cp $(RF_TRIAL_DIR)/ctn_slice_rf_trial_congestion.png $@
+
+runs/ctn_slice_rf_drop.png: $(BUILD_ROOT)/signoff/ctn_slice_rf/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,ctn_slice_rf) --bin 1.5 --zoom 2
+
+runs/tobago_ctn_rf_drop.png: $(BUILD_ROOT)/signoff/tobago_ctn_rf/ir/VDD.voltage.csv scripts/drop_map.py
+	$(PYTHON) scripts/drop_map.py $(<D) $@ --limit $(call drop_limit,tobago_ctn_rf) --bin 1.5 --zoom 1
+
+.PHONY: rf-pictures rf-drop-maps
+rf-pictures: runs/ctn_slice_rf_layout.png runs/tobago_ctn_rf_layout.png runs/ctn_slice_rf_congestion.png \
+  runs/ctn_slice_rf_trial_congestion.png
+rf-drop-maps: runs/ctn_slice_rf_drop.png runs/tobago_ctn_rf_drop.png
+
 include rf/checks.mk
+
+# ----------------------------------------------------------------------------
+# Faulty input of the read-meets-write assertion
+# ----------------------------------------------------------------------------
+# The locked slice bench's access run passes on the derivative's RTL, and
+# fails on a copy whose access writes skip the access write register, by
+# the assertion that no register file is read and written at one row.
+RF_R1_DIR := $(RF_DIR)/faults/r1
+RF_R1_ARGS := -D 'CASES_DIR="$(RF_SRC)/tests/cases"' +test=access +period_ns=0.8889
+
+# $(call rf_r1_list,RTL_DIR,LIST)
+define rf_r1_list
+	@{ for file in $(notdir $(filter-out %/ctn_slice.json,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RF_SRC)/designs/ctn_slice.json"))["files"]))'))); do \
+	     echo $(1)/$$file; done; \
+	   echo tb/models/fakeregfile_128x64.v; echo tb/models/asap7_cells.v; echo scripts/four_state_cells.v; \
+	   echo $(RF_SRC)/tb/ctn_slice_tb.sv; } > $(2)
+endef
+
+.PHONY: rf-r1-fault
+rf-r1-fault: $(RF_SRC)/done tests/cases/r1_unregistered_write.py
+	@rm -rf $(RF_R1_DIR) && mkdir -p $(RF_R1_DIR)/rtl
+	cp $(RF_SRC)/rtl/*.sv $(RF_R1_DIR)/rtl/
+	$(PYTHON) tests/cases/r1_unregistered_write.py $(RF_SRC)/rtl/stat_banks.sv $(RF_R1_DIR)/rtl/stat_banks.sv
+	$(call rf_r1_list,$(RF_SRC)/rtl,$(RF_R1_DIR)/good.f)
+	$(call rf_r1_list,$(RF_R1_DIR)/rtl,$(RF_R1_DIR)/faulty.f)
+	$(call rf_bench_sim,$(RF_R1_DIR)/good.f,ctn_slice_tb,$(RF_R1_DIR)/good.log,$(RF_R1_ARGS))
+	$(call rf_bench_sim,$(RF_R1_DIR)/faulty.f,ctn_slice_tb,$(RF_R1_DIR)/faulty.log,$(RF_R1_ARGS))
+	test "$$(cat $(RF_R1_DIR)/good.log.status)" = 0
+	test "$$(grep -v '^\[' $(RF_R1_DIR)/good.log | tail -1)" = "BENCH PASS"
+	! grep -q 'read_meets_write' $(RF_R1_DIR)/good.log
+	grep -m1 'read_meets_write' $(RF_R1_DIR)/faulty.log
+	@echo "the read-meets-write assertion fired on the unregistered access write only"
