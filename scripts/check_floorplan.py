@@ -6,8 +6,9 @@
 
 Reads the placed DEF, the cell and macro LEF views and the level's layout
 settings, and fails on any miss: utilization, macro keep-outs, macro
-orientations and pairing, pin sides and layers, routing layers, and the scan
-chains as wired in the DEF (count, single clock, every scan flop on one)."""
+orientations and pairing, the macro row's grid and write-mask ties where the
+level ties them, pin sides and layers, routing layers, and the scan chains as
+wired in the DEF (count, single clock, every scan flop on one)."""
 
 import argparse
 import fnmatch
@@ -24,6 +25,10 @@ import settings  # noqa: E402
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = [f"M{index}" for index in range(1, 10)]
 
+# Macro row of a tied level, in um
+SITE_GRID  = 0.108    # two sites, the macro placer's grid
+TRACK_STEP = 0.432    # least common step of the sites and the M5 tracks
+
 
 # ----------------------------------------------------------------------------
 # Readers
@@ -39,7 +44,7 @@ def read_lef(paths):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "MACRO" or (words[0] == "SITE" and name is None):
                     name = words[1]
                     cells[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
                 elif name is None:
@@ -105,8 +110,14 @@ def read_def(path):
         name = item.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
 
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;", text, re.M):
+        site, x, y, across, step = match.groups()
+        rows.append({"site": site, "x": int(x), "y": int(y), "width": int(across) * int(step)})
+
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", "\n".join(parts.get("SPECIALNETS", []))))
-    return {"die": box, "components": components, "pins": pins, "nets": nets, "special_layers": special_layers}
+    return {"die": box, "units": units, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "special_layers": special_layers}
 
 
 # ----------------------------------------------------------------------------
@@ -217,6 +228,138 @@ def check_macros(report, design, cells, config):
                 problems.append(f"{unescape(name)} lies in the keep-out of {unescape(block)}")
                 break
     report.check("macro keep-outs", problems)
+
+
+def check_macro_row(report, design, cells, config):
+    """Site grid, gaps and joins, and M5 track phase of the macro row, in
+    database units."""
+    components = design["components"]
+    units = design["units"]
+    macros = [name for name in ordered_macros(design, config)
+              if name in components and components[name]["at"] is not None]
+    grid = round(SITE_GRID * units)
+    step = round(TRACK_STEP * units)
+
+    def left_edge(name):
+        return round(components[name]["at"][0] * units)
+
+    def right_edge(name):
+        return round(box_of(components[name], cells)[2] * units)
+
+    problems = [] if macros else [f"no placed macro of {config['macro_master']}"]
+    for name in macros:
+        if left_edge(name) % grid:
+            problems.append(f"{unescape(name)} at x {left_edge(name) / units:.3f} is off the {SITE_GRID} um grid")
+    report.check("macro site grid", problems)
+
+    problems = []
+    expected = {"gap": float(config["macro_pair_gap"]), "join": float(config["macro_back_gap"])}
+    for index, (west, east) in enumerate(zip(macros, macros[1:])):
+        kind = "gap" if index % 2 == 0 else "join"
+        measured = left_edge(east) - right_edge(west)
+        if measured != round(expected[kind] * units):
+            problems.append(f"{kind} {unescape(west)} to {unescape(east)} is {measured / units:.3f} um, "
+                            f"not {expected[kind]}")
+    report.check("macro gaps and joins", problems)
+
+    problems = []
+    phases = {}
+    for name in macros:
+        phases.setdefault(components[name]["orient"], {}).setdefault(left_edge(name) % step, []).append(name)
+    for orient, found in sorted(phases.items()):
+        if len(found) > 1:
+            listed = ", ".join(f"{phase / units:.3f} ({' '.join(unescape(name) for name in names)})"
+                               for phase, names in sorted(found.items()))
+            problems.append(f"{orient} macros stand at {len(found)} phases of {TRACK_STEP} um: {listed}")
+    report.check("macro track phase", problems)
+
+
+def check_mask_ties(report, design, cells, config):
+    """Each macro's write masks on a tie cell of its own, fixed in the first
+    whole row below the macro row and inside the pair's pin gap."""
+    components = design["components"]
+    units = design["units"]
+    macros = [name for name in ordered_macros(design, config)
+              if name in components and components[name]["at"] is not None]
+    tie_pin = config["macro_tie_pin"]
+    bus = re.sub(r"\[\d+\]$", "", tie_pin)
+    mask_pins = sorted((pin for pin in cells.get(config["macro_master"], {"pins": {}})["pins"]
+                        if pin == tie_pin or re.fullmatch(rf"{re.escape(bus)}\[\d+\]", pin)), key=natural_key)
+    net_of = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            net_of[member] = net
+
+    problems = []
+    if not macros:
+        problems.append(f"no placed macro of {config['macro_master']}")
+    if not mask_pins:
+        problems.append(f"{config['macro_master']} has no pin {tie_pin}")
+    ties = {}
+    holders = {}
+    for name in macros:
+        nets = {net_of.get((name, pin)) for pin in mask_pins}
+        if None in nets:
+            loose = sum(1 for pin in mask_pins if (name, pin) not in net_of)
+            problems.append(f"{loose} of the {len(mask_pins)} {bus} pins of {unescape(name)} are on no net")
+            continue
+        if len(nets) > 1:
+            problems.append(f"the {bus} pins of {unescape(name)} are on {len(nets)} nets: "
+                            f"{' '.join(sorted(unescape(net) for net in nets))}")
+            continue
+        net = nets.pop()
+        drivers = [inst for inst, pin in design["nets"][net]
+                   if inst == "PIN" or inst in components
+                   and cells[components[inst]["master"]]["pins"].get(pin) == "OUTPUT"]
+        if len(drivers) != 1 or drivers[0] == "PIN" or not components[drivers[0]]["master"].startswith("TIE"):
+            listed = " ".join(unescape(inst) if inst == "PIN" else f"{unescape(inst)} ({components[inst]['master']})"
+                              for inst in drivers) or "nothing"
+            problems.append(f"net {unescape(net)} of the {bus} pins of {unescape(name)} is driven by {listed}, "
+                            f"not one tie cell")
+            continue
+        ties[name] = drivers[0]
+        holders.setdefault(drivers[0], []).append(name)
+    for tie, names in sorted(holders.items()):
+        if len(names) > 1:
+            problems.append(f"{unescape(tie)} ties the masks of {' and '.join(unescape(name) for name in names)}")
+    report.check("write-mask ties", problems)
+
+    halo = round(float(config["macro_halo"]) * units)
+    problems = []
+    for index, name in enumerate(macros):
+        tie = ties.get(name)
+        if tie is None:
+            continue
+        item = components[tie]
+        if item["status"] != "FIXED":
+            problems.append(f"{unescape(tie)} is {item['status']}, not FIXED")
+        if item["at"] is None:
+            continue
+        x0, y0, x1, y1 = (round(value * units) for value in box_of(item, cells))
+
+        # First whole row below the macro's keep-out that spans the tie
+        foot = round(components[name]["at"][1] * units) - halo
+        below = [row for row in design["rows"] if row["site"] in cells
+                 and row["y"] + round(cells[row["site"]]["size"][1] * units) <= foot
+                 and row["x"] <= x0 and x1 <= row["x"] + row["width"]]
+        if not below:
+            problems.append(f"no row below {unescape(name)} spans {unescape(tie)}")
+        elif y0 != max(row["y"] for row in below):
+            problems.append(f"{unescape(tie)} stands at y {y0 / units:.3f}, not in the row at "
+                            f"{max(row['y'] for row in below) / units:.3f} directly below the macro row")
+
+        # Facing pin edges of the pair
+        partner = index + 1 if index % 2 == 0 else index - 1
+        if partner >= len(macros):
+            problems.append(f"{unescape(name)} has no partner to face")
+            continue
+        west, east = sorted((name, macros[partner]), key=lambda member: components[member]["at"][0])
+        gap_west = round(box_of(components[west], cells)[2] * units)
+        gap_east = round(components[east]["at"][0] * units)
+        if x0 < gap_west or x1 > gap_east:
+            problems.append(f"{unescape(tie)} at x {x0 / units:.3f} to {x1 / units:.3f} lies outside the pin gap "
+                            f"of {unescape(name)}, {gap_west / units:.3f} to {gap_east / units:.3f}")
+    report.check("write-mask tie places", problems)
 
 
 def check_pins(report, design, config):
@@ -404,6 +547,9 @@ def main():
     report = Report()
     check_utilization(report, design, cells, config)
     check_macros(report, design, cells, config)
+    if "macro_tie_pin" in config:
+        check_macro_row(report, design, cells, config)
+        check_mask_ties(report, design, cells, config)
     check_pins(report, design, config)
     check_layers(report, design, config, limits)
     check_scan(report, design, cells, config)

@@ -70,7 +70,7 @@ if [ "$estimate" -eq 1 ]; then
       lefs="$kit_lef/fakeram7_256x256.lef $slice_lef"
     else
       def=$slice_def
-      lefs="$kit_lef/fakeram_256x64.lef"
+      lefs="$kit_lef/${STATS_MACRO:-fakeram_256x64}.lef"
     fi
     echo "estimate    $def"
     FLAT_STEP=estimate FLAT_CORNER=slow FLAT_DEF=$def FLAT_LEFS=$lefs \

@@ -8,6 +8,10 @@ set step    $::env(FLAT_STEP)
 set corner  $::env(FLAT_CORNER)
 set kit     $::env(FLOW_HOME)/platforms/asap7
 set kit_lib $kit/lib/NLDM
+set stats_macro fakeram_256x64
+if {[info exists ::env(STATS_MACRO)] && $::env(STATS_MACRO) ne ""} {
+  set stats_macro $::env(STATS_MACRO)
+}
 
 # ----------------------------------------------------------------------------
 # Timing views of the corner
@@ -20,7 +24,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [lsort [glob $kit_lib/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib*]] 0]
   }
 }
-read_liberty $kit_lib/fakeram_256x64.lib
+read_liberty $kit_lib/$stats_macro.lib
 read_liberty $kit_lib/fakeram7_256x256.lib
 
 # ----------------------------------------------------------------------------
@@ -72,8 +76,8 @@ read_sdc $::env(FLAT_SDC)
 
 # The top's SDC derates only its own SRAM. Flat, the slices' banks are
 # instances too, so they take the slice SDC's 10% for a typical-only view.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$stats_macro]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$stats_macro]
 
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]

@@ -165,7 +165,8 @@ def main():
 
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(kit, name) for name in KIT_LEFS]
-    lefs += [os.path.join(kit, "fakeram_256x64.lef"), os.path.join(kit, "fakeram7_256x256.lef"),
+    stats_macro = os.environ.get("STATS_MACRO") or "fakeram_256x64"
+    lefs += [os.path.join(kit, f"{stats_macro}.lef"), os.path.join(kit, "fakeram7_256x256.lef"),
              arguments.slice_lef]
     try:
         sizes = read_lef(lefs)

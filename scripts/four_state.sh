@@ -58,19 +58,29 @@ out=$1
 mkdir -p "$out"
 
 bench=scripts/four_state_tb.sv
-sram_models=(tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v)
+sram_models=("tb/models/${STATS_MACRO:-fakeram_256x64}.v" tb/models/fakeram7_256x256.v)
 files=()
 
 if [ ${#netlists[@]} -eq 0 ]; then
+  # A derivative's copy of the sources holds its own design file beside its
+  # RTL folder, which names its memory wrappers.
+  design=design.json
+  [ -f "$rtl_dir/../design.json" ] && design=$rtl_dir/../design.json
   mapfile -t design_files < <(python3 -c '
-import json
-for path in json.load(open("design.json"))["files"]:
-    print(path)')
-  [ ${#design_files[@]} -gt 0 ] || fail "design.json lists no files"
-  for path in "${design_files[@]}"; do
-    files+=("$rtl_dir/${path#rtl/}")
+import json, sys
+for path in json.load(open(sys.argv[1]))["files"]:
+    print(path.rsplit("/", 1)[-1])' "$design")
+  [ ${#design_files[@]} -gt 0 ] || fail "$design lists no files"
+  for name in "${design_files[@]}"; do
+    files+=("$rtl_dir/$name")
   done
   files+=("${sram_models[@]}" tb/models/asap7_cells.v)
+
+  # Kit cells that the RTL names beyond those of the bench models
+  extra_cells=scripts/four_state_cells.v
+  if grep -qwF -f <(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$extra_cells") "${files[@]:0:${#design_files[@]}}"; then
+    files+=("$extra_cells")
+  fi
 else
   # The kit's models are RVT only, and LVT and SLVT cells share their
   # function, so the netlists are copied with every cell named RVT.

@@ -12,7 +12,8 @@ import sys
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
-SRAM_MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x256.v"]
+STATS_MACRO = os.environ.get("STATS_MACRO") or "fakeram_256x64"
+SRAM_MODELS = [f"tb/models/{STATS_MACRO}.v", "tb/models/fakeram7_256x256.v"]
 CLOCK_PORTS = {"clk", "axi_aclk"}
 HIGH_PORTS = {"rst_n", "axi_aresetn", "scan_en", "test_mode"}
 EXTRA_BITS = 16
