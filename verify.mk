@@ -57,9 +57,10 @@ signoff-1.0: handoff
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
-# Release 1.0, the compact derivative and the speed grade. A slice is signed
-# off before its top, whose level check reads the slice's report.
-signoff: handoff compact-handoff speed-handoff
+# Release 1.0, the compact derivative, the speed grade and the register-file
+# derivative. A slice is signed off before its top, whose level check reads
+# the slice's report.
+signoff: handoff compact-handoff speed-handoff rf-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(SIGNOFF) run signoff/ctn_slice_compact.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -68,4 +69,7 @@ signoff: handoff compact-handoff speed-handoff
 	$(SIGNOFF) run signoff/ctn_slice_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/tobago_ctn_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k speed-checks || status=1; \
+	$(SIGNOFF) run signoff/ctn_slice_rf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/tobago_ctn_rf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k rf-checks || status=1; \
 	exit $$status

@@ -18,7 +18,10 @@ from a second reading of the plan and the requirements, and findings 15 to
 Findings 20 to 24 come from a review of the plan of the compact derivative
 (Tobago-CTN design specification, section 16), and findings 25 to 29 from a
 review of the plan of the speed grade (section 17), in which the paths,
-budgets and drop were computed again at 0.8 ns.
+budgets and drop were computed again at 0.8 ns. Findings 30 to 33 come from
+a review of the plan of the register-file derivative (section 18), in which
+the access port, the power and the floorplan were worked through with the
+kit's views of both memories.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +281,51 @@ budgets and drop were computed again at 0.8 ns.
      - sign-off's constraint and power-period items on the speed grade,
        and releases 1.0 and 1.1 rebuilt to the same layouts in ``make
        signoff``
+   * - 30
+     - Without the hold register, an access write wired straight to the
+       write port lands a cycle before any read, so the locked slice
+       bench's write, read and write of one entry in consecutive cycles
+       puts a read and a write of one row on the same edge, whose result is
+       not defined.
+     - high
+     - Each lane keeps an access write register behind a clock gate with a
+       2:1 write-port select, so an access write lands one cycle after its
+       request like a read (section 18.2). An RTL assertion holds that no
+       register file is read and written at one row on one edge.
+     - the locked slice bench's access runs and the top bench's preload on
+       the derivative's RTL and netlists (sign-off's bench and gatesim on
+       ``ctn_slice_rf`` and ``tobago_ctn_rf``), and ``make rf-r1-fault``,
+       in which the assertion fires on a copy without the access register
+   * - 31
+     - Sixteen register files with ungated clock pins draw about 131 mW a
+       slice and would break both IR shares.
+     - high
+     - Each register file's ``rclk`` and ``wclk`` are gated by its own
+       read and write enables, 32 gates a slice held open in scan shift.
+       Macro power is the Liberty power plus the stated 2.0 mW, marked as
+       an estimate (section 18.3).
+     - sign-off's power and IR checks on both levels of the derivative,
+       with the macro power apart in the record
+   * - 32
+     - Gaps of 3.75 um do not place on the site grid, no row is left in a
+       gap for tie cells, and one tie net a mask pin would crowd a gap.
+     - medium
+     - Gaps and joins on the site grid, one tie cell a macro, kept from
+       optimization, at the foot of its gap with one trunk up the mask
+       pins, and the nets and tracks of each gap counted in a trial. The
+       trial at 3.736 um gaps also showed that the M5 track phase must be
+       the same at every pin edge, so every macro stands on a 0.432 um
+       step, with 4.06 um gaps (section 18.4).
+     - ``make rf-trial`` with the congestion maps of both rows (record
+       "Register-file derivative: runs", section 1), and the floorplan
+       check holding the row, gaps, track phase and ties, with
+       ``make rf-faults``
+   * - 33
+     - The wide fallback of 9.5 um gaps breaks the die ceiling or leaves
+       the spine too short for the corner-turn row.
+     - medium
+     - The fallback is capped at gaps of about 7.5 um with the spine at
+       least 108.27 um tall. The trial needed no fallback: the slice keeps
+       release 1.0's width and the top its spine of 119.07 um.
+     - the trial record of both levels, and sign-off's die-area goals on
+       both levels

@@ -159,3 +159,34 @@ The speed grade's set shares the cell names ``ctn_slice`` and
 ``tobago_ctn`` with release 1.0's and the derivative's, and is an
 alternative to them. As in section 7, only one set may be loaded, and
 each view must be named by its path.
+
+9 Register-file derivative
+==========================
+
+The register-file derivative runs the design after the late change with
+each slice's statistics in sixteen two-port register files (Tobago-CTN
+design specification, section 18). Its clocks, ports, pin order, latencies,
+register map and port budgets are those of release 1.0, and sections 1 to
+4 apply unchanged. The slice's port budget is 0.45 ns each way against
+``clk``.
+
+The outlines are smaller than release 1.0's. The slice is a hard macro of
+174.312 x 64.53 um with its pins on the edge that faces the spine, in
+release 1.0's order and span (doc/slice_pins_rf.rst). The block is a hard
+macro of 358.614 x 248.13 um, with the slices at y = 0 (MX) and
+y = 183.6 um (R0) and the spine between them 119.07 um tall. Its bump rows
+stand at y = 16.818, 124.08 and 231.312 um, over the slices' register-file
+rows and the corner-turn row, and its grid, supply pins and IR shares are
+those of section 5. The feed points of the slice's drop analysis are listed
+in signoff/ctn_slice_rf.sources.toml.
+
+``make rf-handoff`` builds the derivative's hand-off set in
+``build/handoff_rf``, with the files of section 6 for each level, the flat
+timing reports, and the slice's pin order and budgets in
+``slice_pins_rf.rst``. The register file's timing view is typical only, so
+every figure that touches it is an estimate.
+
+The derivative's set shares the cell names ``ctn_slice`` and
+``tobago_ctn`` with the sets of releases 1.0 to 1.2 and is an alternative
+to them. As in section 7, only one set may be loaded, and each view must be
+named by its path.

@@ -818,3 +818,195 @@ register block's command capture to the gated groups of section 10, with
 synthesized from its RTL, is proved equal to the late change's RTL
 (``make speed-rtl-equivalence``), and the routed slice netlist to the speed
 grade's RTL.
+
+18 Register-file derivative
+===========================
+
+The register-file derivative is the design after the late change with each
+slice's statistics held in sixteen two-port register files
+(``fakeregfile_128x64``) in place of eight single-port SRAMs, in the
+configurations ``ctn_slice_rf`` and ``tobago_ctn_rf``. It runs at 1.125 GHz
+with the AXI4-Lite clock at 562.5 MHz. Its modules, instances, ports, pin
+order, clocks and modes are those of release 1.0, and every port behaves as
+the interface document states, cycle for cycle: a lane latency of 6
+cycles, the write-back 10 cycles after the read and a statistics access
+latency of 3. The locked testbenches therefore run on it unchanged.
+
+The derivative is built from the late change's patched sources, with its
+own RTL files (rf/rtl) copied over them by make. The files replace the
+statistics banks and add the register-file wrapper ``regfile_128x64`` beside
+``sram_256x64``. Every limit is that of release 1.0, with each register
+file stated at 2.0 mW and ceilings on the die area of 11,500 um2 for the
+slice and 92,000 um2 for the top. Releases 1.0 to 1.2 are still built and
+signed off unchanged beside it.
+
+18.1 Bank map
+-------------
+
+Each lane owns 1,024 entries in eight register files of 128 rows of 64
+bits. Entry e of a lane lies in file e[2:0] at row e[9:3]. Files 0 to 7
+serve lane 0 and files 8 to 15 lane 1. The table below gives the map beside
+release 1.0's.
+
+=================  ======================  ======================
+Item               Release 1.0             Derivative
+=================  ======================  ======================
+Macro              fakeram_256x64, 1 port  fakeregfile_128x64, 2
+Macros a lane      4                       8
+Bank select        e[1:0]                  e[2:0]
+Row                e[9:2]                  e[9:3]
+Read select        4 to 1                  8 to 1
+=================  ======================  ======================
+
+A lane reads entry e through the read port of its file in the cycle after
+its input register is loaded and writes it back through the write port 10
+cycles later. The read and the write of a lane use different ports, so
+they never compete, and the hold register and the bank compare of
+section 5 are not needed. Consecutive samples use consecutive entries, so a
+lane writes entry e back while it reads entry e + 10, two files away, and a
+read and a write of one row are 1,024 samples apart.
+
+18.2 Access write register
+--------------------------
+
+The statistics access port may issue a request in every cycle. A read of
+the port reaches the read port one cycle after its request, as in release
+1.0. A write taken straight to the write port would land one cycle before
+any read, so a write, a read and a write of one entry in consecutive cycles
+would put the read and the second write of one row on the same edge, where
+the register file's result is not defined.
+
+Each lane therefore keeps an access write register (``access_entry``,
+``access_data``) behind a clock gate enabled by the accepted write, with a
+valid flag, loaded in the request cycle. The lane's write port takes its
+row and word from a 2:1 select between this register and the lane's
+write-back. An access write thus reaches its file one cycle after its
+request, as a read does, and accesses of one port never meet. The run bit
+still locks the port, since a port read and a lane read would meet on a
+read port, and ``st_done`` still follows 3 cycles after each request.
+
+The RTL asserts that no register file's read and write ports address the
+same row at one edge (``read_meets_write``) and that an access write never
+meets a lane write-back (``st_meets_lane_write``). The bench's model of the
+register file returns an unknown word for such a read.
+
+18.3 Gated macro clocks and power
+---------------------------------
+
+Each register file's ``rclk`` and ``wclk`` come from their own clock gate,
+enabled by the file's read and write enables, with ``scan_en`` as the test
+enable. A slice has 32 such gates. The slice's clock tree then drives 32
+gated macro clock pins in place of 8, and the skew at these pins is
+reported with the sign-off figures.
+
+Sign-off takes each macro's Liberty power at the workload's activity and
+adds the stated power. The Liberty gives each clock pin 1.345 pJ an edge,
+or 3.03 mW at 1.125 GHz on both edges. Ungated, the sixteen files would
+draw 16 x (2 x 3.03 + 0.13 + 2.0) = 131 mW a slice, against 57.3 mW for
+release 1.0's eight SRAMs. In continuous flow each port of a file is
+clocked once in eight cycles, which gives
+16 x (2 x 3.03 / 8 + 0.13) + 16 x 2.0 = 46 mW a slice. The register file's
+view is typical only, so every macro power figure is an estimate.
+
+18.4 Macro row, gaps, ties and tracks
+-------------------------------------
+
+The sixteen files stand in one row along the slice's far edge as eight
+facing pairs (MY, R0), with each pair's pins (M4, on the macro's west edge
+in R0) facing the gap between them, lane 0 in the west half and lane 1 in
+the east half. The table below gives the row.
+
+======================  ================================================
+Item                    Value
+======================  ================================================
+Macro                   8.36 x 33.6 um, 281 um2, 4,494.3 um2 a slice
+Pair gap                4.06 um, pins on both sides
+Join                    0.82 um, no pins
+Pitch of a pair         2 x 8.36 + 4.06 + 0.82 = 21.6 um = 50 x 0.432 um
+Row                     x = 1.512 to 171.552 um, 1.0 um halo
+======================  ================================================
+
+Every macro stands a multiple of 0.432 um from the first. This is the
+least common step of the 0.108 um site grid and the 0.048 um M5 tracks, so
+that the M5 tracks meet every macro's pin edge at the same offset. At the
+planned gaps of 3.736 um and joins of 1.468 um the pair pitch is 21.924 um,
+whose offset to the tracks moves by 12 nm a pair. At six of the sixteen
+pin edges a track then ran within 12 nm of the pin's inner side, and the
+router's vias onto those pins met the macros' M4 supply pins, 24 nm away.
+In gaps of 4.06 um an R0 macro's track runs along the outer side of its
+pins and an MY macro's over them, and the row routes with no marker.
+
+No row fits in a gap once the halos are taken out. Each macro's 64 mask
+pins are therefore tied high by one tie cell, placed in the first whole
+row below the macro row inside the macro's gap, next to its pin edge, and
+kept from every repair with its net. The router joins the mask pins with
+one trunk up the pin edge, from 21.84 to 30.94 um above the macro's foot.
+
+The table below gives the load of a gap. A lane's write row and word and
+its read row are shared by its eight files, so a gap carries fewer signal
+nets than two macros have pins.
+
+===========================  =============================================
+Item                         Each of the eight gaps
+===========================  =============================================
+Signal nets                  213 to 232
+Tie trunks                   2
+Clock nets                   4 (two ``rclk``, two ``wclk``)
+Free M3 / M5 tracks in gap   113 / 79
+Free M5 tracks over a pair  300
+===========================  =============================================
+
+The trial (section 18.5) gives each gap's busiest gcell from the router's
+guides (record "Register-file derivative: runs", section 1).
+
+18.5 Outlines
+-------------
+
+The slice keeps release 1.0's width of 174.312 um, its pin edge, pin order
+and span, since the trial's global route of the gaps left no overflow. Its
+height is the fewest whole rows that hold the register files and the
+trial's placed cells at the starting utilization of 56%:
+
+  (4,494.3 + 1,793.7) / 0.56 / 174.312 = 64.42 um, so 239 rows = 64.53 um
+
+The placed cells, 1,793.7 um2, are within 1% of release 1.0's 1,808 um2:
+the hold registers are gone and the read select has one level more. The
+band between the pin edge and the macro row's halo is 29.98 um tall.
+
+The top keeps release 1.0's spine of 119.07 um, which holds its cells at
+release 1.0's utilization of 0.56. The die is 2 x 174.312 + 9.72 + 0.27 =
+358.614 um wide and 2 x 64.53 + 119.07 = 248.13 um tall. The top's settings
+(flow/levels/tobago_ctn_rf.tcl) are generated by compact/derive_top.py with
+``--spine release`` from rf/tobago_ctn_rf.tcl.in, and CI checks that the
+committed file is its output. The table below gives both outlines.
+
+=====  =================  ========  =================  ========  ========
+Level  Release 1.0        Area      Derivative         Area      Ceiling
+       (um)               (um2)     (um)               (um2)     (um2)
+=====  =================  ========  =================  ========  ========
+Slice  174.312 x 75.87    13,225    174.312 x 64.53    11,248.3  11,500
+Top    358.614 x 270.81   97,116.3  358.614 x 248.13   88,982.9  92,000
+=====  =================  ========  =================  ========  ========
+
+The floorplan check holds the slice's utilization at 0.56 with a band of
+0.04, the macro row on the site grid and the track step, the gaps and joins
+of the settings, and each tie cell's place.
+
+18.6 Registers
+--------------
+
+No register of the interface document's tables differs: the AXI4-Lite
+registers, the statistics window and the entry format are those of release
+1.0, and the top's register set is unchanged, as the proof of its netlist
+against the late change's RTL shows (``make rf-rtl-equivalence``). Inside
+the slice each lane's hold register (valid flag, 10-bit entry and 64-bit
+word) gives way to an access write register of the same width, and each
+lane's read select register grows from 2 to 3 bits.
+
+18.7 Views
+----------
+
+Each configuration names its own views by path, and the derivative's top
+reads the derivative's slice LEF, Liberty and GDS from that slice's build
+folder. The views share the cell names ``ctn_slice`` and ``tobago_ctn``
+with those of the other releases, so the sets are never loaded together.

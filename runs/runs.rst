@@ -48,6 +48,12 @@ Speed first route      ``tobago_ctn``  routed         +13.8     0.0       +13.1 
 Speed M7 straps        ``tobago_ctn``  routed         -13.6     unread    not taken      unread    0         not taken
 Speed clock gates      ``tobago_ctn``  routed         +15.6     0.0       +13.5          unread    0         not taken
 Speed detector region  ``tobago_ctn``  routed         +20.4     0.0       +8.8           1         0         3,331.7
+RF trial, 3.736 gaps   ``ctn_slice``   placed         +29.2     0.0       +1.3           0.100     none yet  1,790
+RF trial, 3.736 gaps   ``ctn_slice``   routed         unread    unread    unread         0         2,216     not taken
+RF 4.06 gaps           ``ctn_slice``   routed         +40.6     0.0       +10.3          0         0         not taken
+RF placed, 239 rows    ``ctn_slice``   placed         +14.0     0.0       -0.6           0.099     none yet  1,792
+RF routed, 239 rows    ``ctn_slice``   routed         +22.0     0.0       +5.0           0         0         1,994.5
+RF routed              ``tobago_ctn``  routed         +6.5      0.0       +13.2          0         0         3,212.1
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -97,6 +103,14 @@ rows' levels are built at the speed grade's configurations
 (``ctn_slice_1250``, ``tobago_ctn_1250``). The pictures
 ``ctn_slice_1250_layout.png``, ``tobago_ctn_1250_layout.png``,
 ``tobago_ctn_1250_grid.png`` and the two drop maps show the speed grade.
+
+The record "Register-file derivative: runs" gives the RF rows: the trial
+at the planned 3.736 um gaps (level ``ctn_slice_rf_trial``), the chosen row
+of 4.06 um gaps at 240 rows and at the outline's 239 rows, and the top. The
+RF rows' levels are built at the derivative's configurations
+(``ctn_slice_rf``, ``tobago_ctn_rf``). The pictures
+``ctn_slice_rf_layout.png``, ``tobago_ctn_rf_layout.png``, the two
+congestion maps of the trial and the two drop maps show the derivative.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 floorplans of the routed levels: the slices with their orientation, the

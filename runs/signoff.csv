@@ -55,6 +55,20 @@ ctn_slice_eco,setup_slack_ns,0.027168
 ctn_slice_eco,synth_cells,10657
 ctn_slice_eco,timed_endpoints,11450
 ctn_slice_eco,wire_length_um,112528
+ctn_slice_rf,bench_cycles,19535
+ctn_slice_rf,bench_samples_per_cycle,8
+ctn_slice_rf,cell_area_um2,1994.53
+ctn_slice_rf,core_area_um2,5177.07
+ctn_slice_rf,die_area_um2,11248.4
+ctn_slice_rf,excepted_endpoints,0
+ctn_slice_rf,exceptions,4
+ctn_slice_rf,hold_slack_ns,0.006836
+ctn_slice_rf,period_ns,0.8889
+ctn_slice_rf,power_mw,36.2352
+ctn_slice_rf,setup_slack_ns,0.027586
+ctn_slice_rf,synth_cells,10161
+ctn_slice_rf,timed_endpoints,12914
+ctn_slice_rf,wire_length_um,112937
 tobago_ctn,bench_cycles,19535
 tobago_ctn,bench_samples_per_cycle,8
 tobago_ctn,cell_area_um2,3258.95

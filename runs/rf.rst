@@ -1,0 +1,117 @@
+=================================
+Register-file derivative: runs
+=================================
+
+1. Trial of the pin gaps
+========================
+
+The slice was laid out at release 1.0's width twice (``make rf-trial``):
+at the planned row of 3.736 um gaps and 1.468 um joins, centred on the die
+(level ``ctn_slice_rf_trial``, 240 rows), and at the chosen row. Both ran
+from the derivative's patched sources with the M5 strap pitch over the
+macros fixed first (2.16 um, release 1.0's), through global and detailed
+routing. The first trial runs had also shown the placement repair splitting
+each mask tie into 64 cells (1,011 added), which crowded the gaps' feet.
+The ties are now kept from every repair (flow/common.tcl, ``kept_cells``),
+and both rows below were run with them kept.
+
+The table below gives each row's figures.
+
+===============================  ======================  ======================
+Figure                           Planned row             Chosen row
+===============================  ======================  ======================
+Gap, join                        3.736, 1.468 um         4.06, 0.82 um
+Pair pitch                       21.924 um               21.6 um (50 x 0.432)
+Placed cells                     1,789.8 um2             1,793.7 um2 (240 rows)
+Placed setup WNS, slow           +29.2 ps                +24.8 ps
+Read select, placed (lane 0, 1)  +236.4, +285.8 ps       +240.3, +287.9 ps
+First routes' overflow           1,692 edges             1,711 edges
+Global route, final overflow     0                       0
+Gcells over 100% (guides)        200 of 34,465           163 of 34,465
+Markers after detailed routing   2,216                   0
+===============================  ======================  ======================
+
+The read select is the worst path out of the register files' read data in
+either lane. It ends at the access port's ``st_rdata`` capture, and every
+lane path from the files has more slack. The release's bank reads had
++220.0 ps at placement, so the eight-way select needs no register in front
+of it.
+
+The gaps did not overflow. Each carries 210 to 246 signal nets (213 to
+232 in the chosen row), two tie trunks and four clock nets against 104 free
+M3 and 72 to 78 free M5 tracks at 3.736 um (113 and 79 at 4.06 um), and the nets leave on M5 and M6 over
+the macros, where 300 M5 tracks a pair are free of the macro straps
+(``rf/gap_tracks.py``). The busiest gcell at a macro foot reads 107% on M3
+in the planned row and 100% in the chosen one. The congestion maps are
+``runs/ctn_slice_rf_trial_congestion.png`` and
+``runs/ctn_slice_rf_congestion.png``.
+
+The markers of the planned row were pin access, not tracks. They lay at six
+of the sixteen pin edges, all on M4 (1,073 spacing, 354 end-of-line, 264
+end-of-line keep-out and 253 shorts), each between a signal via onto a
+macro pin and the macro's own M4 supply pins, which start 24 nm inside the
+pin edge. The pair pitch of 21.924 um is not a multiple of the 0.048 um M5
+track pitch, so the track phase at the pin edges moves by 12 nm a pair. The
+six failing edges were those with a track centred 12 to 24 nm inside the
+pin, which puts the via's M4 enclosure beside the supply pins.
+
+A row on a 0.432 um step (joins of 1.144 um) gave every macro one phase and
+left 1 to 4 markers at ``wdata_in[61]`` of R0 macros, whose pin lies 24 nm
+below an M4 supply pin. Rerouting the marked net left it open. The chosen
+row shifts each R0 macro by a further 0.324 um against its MY partner, so
+that its track runs along the outer side of its pins, with 4.06 um gaps
+and 0.82 um joins on the same 21.6 um pair pitch. That row routed with no
+marker, at the slice's width, so no wider fallback was taken (R4).
+
+2. Outlines
+===========
+
+The slice's height follows from the chosen row's placed cells at 56%:
+(4,494.3 + 1,793.7) / 0.56 / 174.312 = 64.42 um, so 239 rows, 64.53 um and
+11,248.3 um2 (specification, section 18.5). The top keeps release 1.0's
+spine of 119.07 um and is 358.614 x 248.13 um, 88,982.9 um2. Both outlines
+stay within the ceilings of 11,500 and 92,000 um2. The floorplan check of
+the placed slice reads a utilization of 0.559.
+
+3. Fixes by class
+=================
+
+Three classes of fault were met between the first placement and a clean
+route, each fixed at its cause.
+
+Mask ties. The placement repair split each macro's 64-load mask tie into a
+tree of tie cells (1,011 added at the slice), which filled the gaps' feet
+with cells. Flags set on the tie cells when they were placed did not reach
+the later stages, since the stages that edit a DEF drop them. Each stage
+now marks the level's kept cells and their nets as untouchable when it
+loads the design (``kept_cells``), and the slice keeps its 16 ties. The
+first routes' overflow fell from 5,965 to 1,931 edges.
+
+Track phase. At the planned joins the router's vias onto six macros' pins
+met the macros' M4 supply pins (section 1). Every macro now stands a
+multiple of 0.432 um from the first, which the floorplan check holds.
+
+Pin access at ``wdata_in[61]``. On a uniform phase with 3.736 um gaps the
+router left 1 to 4 markers at this pin of one R0 macro or another, and a
+reroute of the marked net left it open. The R0 macros' phase was moved by
+0.324 um (gaps of 4.06 um, joins of 0.82 um), after which the slice and the
+top route with no marker. A route repair stage after fill
+(``compact/route_repair.tcl``) stays in the slice's flow and found no net
+to repair.
+
+The table below gives the routed slice at each step, from the flow's own
+reports.
+
+===================================  ==========  ==========  =========
+Row                                  Setup (ps)  Hold (ps)   Markers
+===================================  ==========  ==========  =========
+3.736 / 1.468 um, ties split         n/a         n/a         2,329
+3.736 / 1.144 um, ties split         n/a         n/a         3
+3.736 / 1.144 um, ties kept          +42.5       +9.5        3
+4.06 / 0.82 um, 240 rows             +40.6       +10.3       0
+4.06 / 0.82 um, 239 rows (chosen)    +22.0       +5.0        0
+===================================  ==========  ==========  =========
+
+At 239 rows the slice's worst path is the mean update of lane 0, from
+``ewma_shift_l3`` to ``mean_next_l4[29]``, the same loop that limits
+releases 1.0 and 1.1.
