@@ -359,3 +359,22 @@ rf-r1-fault: $(RF_SRC)/done tests/cases/r1_unregistered_write.py
 	! grep -q 'read_meets_write' $(RF_R1_DIR)/good.log
 	grep -m1 'read_meets_write' $(RF_R1_DIR)/faulty.log
 	@echo "the read-meets-write assertion fired on the unregistered access write only"
+
+# ----------------------------------------------------------------------------
+# Slice bands of the top
+# ----------------------------------------------------------------------------
+# M2 to M4 are closed over the slices before the top's global route, and
+# every later stage routes with them closed.
+$(RF_TOP_DIR)/10_2_bands.sha: $(RF_TOP_DIR)/10_tree_repair.def FORCE
+	@$(STAMP) $@ $< rf/slice_bands.tcl $(call COMMON_OF,tobago_ctn_rf)
+
+$(RF_TOP_DIR)/10_2_bands.def: $(RF_TOP_DIR)/10_2_bands.sha
+	$(call layout_run,rf/slice_bands.tcl,$(@D)/10_tree_repair.odb,$(@D)/10_2_bands)
+
+$(RF_TOP_DIR)/11_global_route.sha: $(RF_TOP_DIR)/10_2_bands.def FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/shift_hold.tcl flow/congestion.tcl flow/port_buffers.tcl tools/flow.mk \
+	  $(call COMMON_OF,tobago_ctn_rf)
+
+$(RF_TOP_DIR)/11_global_route.def: $(RF_TOP_DIR)/11_global_route.sha
+	$(call layout_run,flow/global_route.tcl,$(@D)/10_2_bands.odb,$(@D)/11_1_func,CORNERS="slow fast")
+	$(call layout_run,flow/shift_hold.tcl,$(@D)/11_1_func.odb,$(@D)/11_global_route,CORNERS="slow fast" MODE=shift ESTIMATE=global_routing)
