@@ -180,6 +180,11 @@ rows and the corner-turn row, and its grid, supply pins and IR shares are
 those of section 5. The feed points of the slice's drop analysis are listed
 in signoff/ctn_slice_rf.sources.toml.
 
+A level above that routes to the slice's pins must reach them on M5 or
+above. The slice's abstract does not show its own V4 onto its pins, and a
+via from M4 in the abstract's open edge band can meet one (the derivative's
+top closes M2 to M4 over each slice for this reason).
+
 ``make rf-handoff`` builds the derivative's hand-off set in
 ``build/handoff_rf``, with the files of section 6 for each level, the flat
 timing reports, and the slice's pin order and budgets in

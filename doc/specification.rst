@@ -953,7 +953,7 @@ Signal nets                  213 to 232
 Tie trunks                   2
 Clock nets                   4 (two ``rclk``, two ``wclk``)
 Free M3 / M5 tracks in gap   113 / 79
-Free M5 tracks over a pair  300
+Free M5 tracks over a pair   300
 ===========================  =============================================
 
 The trial (section 18.5) gives each gap's busiest gcell from the router's
@@ -1008,5 +1008,7 @@ lane's read select register grows from 2 to 3 bits.
 
 Each configuration names its own views by path, and the derivative's top
 reads the derivative's slice LEF, Liberty and GDS from that slice's build
-folder. The views share the cell names ``ctn_slice`` and ``tobago_ctn``
+folder. The slice's abstract leaves a 1 um band along its edges open, and
+its own vias onto its pins are not in it, so the top closes M2 to M4 over
+each slice before routing and meets the slice's M5 pins on M5 and above. The views share the cell names ``ctn_slice`` and ``tobago_ctn``
 with those of the other releases, so the sets are never loaded together.

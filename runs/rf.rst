@@ -76,8 +76,8 @@ the placed slice reads a utilization of 0.559.
 3. Fixes by class
 =================
 
-Three classes of fault were met between the first placement and a clean
-route, each fixed at its cause.
+Four classes of fault were met between the first placement and a clean
+sign-off, each fixed at its cause.
 
 Mask ties. The placement repair split each macro's 64-load mask tie into a
 tree of tie cells (1,011 added at the slice), which filled the gaps' feet
@@ -115,3 +115,23 @@ Row                                  Setup (ps)  Hold (ps)   Markers
 At 239 rows the slice's worst path is the mean update of lane 0, from
 ``ewma_shift_l3`` to ``mean_next_l4[29]``, the same loop that limits
 releases 1.0 and 1.1.
+
+Vias at the slices' pins. The top's first whole sign-off run failed its DRC
+alone, with seven V4 spacing markers in the drawn windows, all at the pins
+of the south-east slice:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1287 s
+         fail rule/V4.S.1-2-3: 7 of 'Min. spacing between V4 : 33nm' at (188.08, 64.45) in
+         tobago_ctn, (188.75, 64.45) in tobago_ctn, (189.04, 64.45) in tobago_ctn and 4 more
+
+The slice's abstract leaves a band of 1 um along its edges open, in which
+the pins keep their shapes. The top's router reached the M5 pins there from
+M4, with 309 V4 inside the four slices' outlines, and these met the slice's
+own V4 onto the same pins, which the abstract does not show. The top now
+closes M2 to M4 over every slice before its global route
+(``rf/slice_bands.tcl``). The routed top then has no via below V5 inside a
+slice, and its V5 stand at least 152 nm from the slice's V5 near the pin
+edge. Setup in the flow went from +6.5 to +9.1 ps and hold from +13.2 to
++12.4 ps, with no router marker.

@@ -129,3 +129,18 @@ tobago_ctn_eco,setup_slack_ns,0.064152
 tobago_ctn_eco,synth_cells,8255
 tobago_ctn_eco,timed_endpoints,19790
 tobago_ctn_eco,wire_length_um,380200
+tobago_ctn_rf,bench_cycles,19535
+tobago_ctn_rf,bench_samples_per_cycle,8
+tobago_ctn_rf,cell_area_um2,3203.05
+tobago_ctn_rf,core_area_um2,41925.6
+tobago_ctn_rf,die_area_um2,88982.9
+tobago_ctn_rf,excepted_endpoints,16
+tobago_ctn_rf,exceptions,8
+tobago_ctn_rf,hold_slack_ns,0.010662
+tobago_ctn_rf,max_delays_ns,0.8889
+tobago_ctn_rf,period_ns,0.8889
+tobago_ctn_rf,power_mw,269.729
+tobago_ctn_rf,setup_slack_ns,0.016851
+tobago_ctn_rf,synth_cells,8255
+tobago_ctn_rf,timed_endpoints,19790
+tobago_ctn_rf,wire_length_um,382395
