@@ -135,3 +135,75 @@ closes M2 to M4 over every slice before its global route
 slice, and its V5 stand at least 152 nm from the slice's V5 near the pin
 edge. Setup in the flow went from +6.5 to +9.1 ps and hold from +13.2 to
 +12.4 ps, with no router marker.
+
+4. Power and drop
+=================
+
+Sign-off takes each macro's Liberty power at the top bench's workload and
+adds the stated power. The register files' clock gates hold each port
+still except in its own accesses, so their Liberty power is 2.9 mW a slice
+(0.18 mW a file, of which 0.13 mW is leakage), against about 6 mW a file
+for an ungated pair of clock pins. The table below gives the power of both
+levels beside release 1.0's. Every figure that touches a macro is an
+estimate, since the macros' views are typical only.
+
+===================================  ============  ============
+Item                                 Release 1.0   Derivative
+===================================  ============  ============
+Slice: statistics macros, Liberty    n/a           2.9 mW
+Slice: statistics macros, stated     32.0 mW       32.0 mW
+Slice: cells                         n/a           1.3 mW
+Slice: total                         58.8 mW       36.2 mW
+Top: four slices                     n/a           144.9 mW
+Top: corner-turn SRAMs, Liberty      n/a           25.2 mW
+Top: corner-turn SRAMs, stated       96.0 mW       96.0 mW
+Top: cells                           n/a           3.6 mW
+Top: total                           360.0 mW      269.7 mW
+===================================  ============  ============
+
+The slice's own drop is 0.22% (VDD) with its 384 feed points, derived again
+from the routed top's M7 crossings, against 0.75%. The top drops 1.30%
+(VDD) and 1.20% (VSS) from its bumps, against 2.25%. The drop maps are
+``runs/ctn_slice_rf_drop.png`` and ``runs/tobago_ctn_rf_drop.png``.
+
+5. Sign-off
+===========
+
+Both configurations were run whole with --record, the slice on its layout
+built at commit 192c81d and the top on its layout built at commit 89bf552.
+Both gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_rf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tobago_ctn_rf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table below gives their main figures.
+
+===============================  ============  ============
+Figure                           Slice         Top
+===============================  ============  ============
+Die area (ceiling)               11,248 um2    88,983 um2
+                                 (11,500)      (92,000)
+Setup at SS                      +27.6 ps      +16.9 ps
+Hold at FF                       +6.8 ps       +10.7 ps
+Port skew (bound 44.4 ps)        13.3 ps       25.8 ps
+IR drop                          0.22%         1.30%
+Power                            36.2 mW       269.7 mW
+Mutants, all and control         29/30, 19/20  29/30, 20/20
+Coverage, lines and branches     100%, 100%    100%, 100%
+===============================  ============  ============
+
+The slice's mutants count its extra benches, the locked slice bench and the
+derivative's own (``tb/ctn_slice_rf_tb.sv``). Its release run, which counts
+the top bench alone, passed the bars at 28 of 30 and 18 of 20. The
+survivors there are the lanes' clock gate enable (``valid[9]`` stuck high),
+the reset of ``st_issued`` and the run lock, which release 1.0 also leaves
+to the slice bench, and one file's read enable stuck high
+(``stat_banks.sv``, line 179). The last changes no port: the extra read is
+of a file that the read select does not pick, and the access port's reads
+and writes never fall on one edge. The top's one survivor is of the same
+kind, a read decode bit of one slice's file.
+
+The top's DRC ran on 180 of its 900 windows and the slice's on 36 of 126,
+sign-off's own draw. No further draw was run.
