@@ -48,7 +48,7 @@ $(RF_SLICE_DIR)/routed/reports/equivalence.txt: $(RF_SLICE_DIR)/final.def $(RF_S
 rf-floorplans: $(RF_SLICE_DIR)/reports/check_floorplan.txt $(RF_TOP_DIR)/reports/check_floorplan.txt
 	@cat $^
 
-rf-checks: $(RF_SLICE_DIR)/final.def $(RF_TOP_DIR)/final.def $(RF_SUPPLY_POINTS) \
+rf-checks: rf $(RF_SUPPLY_POINTS) \
   $(RF_SLICE_DIR)/routed/reports/equivalence.txt rf-floorplans
 	STATS_MACRO=$(RF_MACRO) $(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) \
 	  CHECKS_DIR=$(RF_CHECKS_DIR) \
