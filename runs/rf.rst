@@ -136,6 +136,15 @@ slice, and its V5 stand at least 152 nm from the slice's V5 near the pin
 edge. Setup in the flow went from +6.5 to +9.1 ps and hold from +13.2 to
 +12.4 ps, with no router marker.
 
+The released tops reach their slices' pins from M4 in the same way. In the
+routed tops of releases 1.0, 1.1 and 1.2 every top V4 stands at least 97 nm
+(centre to centre) from the slice's own V4 at the pin edge, against a cut of
+24 nm and a rule of 33 nm, so their flows were left as they are. The
+register-file slice is 64.53 um tall, so at the south slices' pin edge the
+top's nearest M4 track lies 54 nm inside the slice, where its V4 came within
+6 nm of the slice's own V4 onto the same pin. At release 1.0's 75.87 um
+that track lies 30 nm outside the edge.
+
 4. Power and drop
 =================
 
