@@ -216,3 +216,18 @@ kind, a read decode bit of one slice's file.
 
 The top's DRC ran on 180 of its 900 windows and the slice's on 36 of 126,
 sign-off's own draw. No further draw was run.
+
+6. Release bars
+===============
+
+``signoff run --release`` was run on both configurations, each with its own
+folder, on the same layouts. Both gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_rf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_rf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's release run counts the top bench alone and caught 28 of 30 and
+18 of 20 drawn mutants. The top's caught 29 of 30 and 20 of 20, its one
+survivor a read decode bit of one slice's file, which changes no port.
