@@ -923,7 +923,7 @@ Macro                   8.36 x 33.6 um, 281 um2, 4,494.3 um2 a slice
 Pair gap                4.06 um, pins on both sides
 Join                    0.82 um, no pins
 Pitch of a pair         2 x 8.36 + 4.06 + 0.82 = 21.6 um = 50 x 0.432 um
-Row                     x = 1.512 to 171.552 um, 1.0 um halo
+Row                     x = 1.512 to 173.492 um, y = 30.912 um, 1.0 um halo
 ======================  ================================================
 
 Every macro stands a multiple of 0.432 um from the first. This is the
@@ -940,7 +940,8 @@ No row fits in a gap once the halos are taken out. Each macro's 64 mask
 pins are therefore tied high by one tie cell, placed in the first whole
 row below the macro row inside the macro's gap, next to its pin edge, and
 kept from every repair with its net. The router joins the mask pins with
-one trunk up the pin edge, from 21.84 to 30.94 um above the macro's foot.
+one M5 trunk up the pin edge, from 21.84 to 30.94 um above the macro's
+foot, and a short M4 stub to each pin.
 
 The table below gives the load of a gap. A lane's write row and word and
 its read row are shared by its eight files, so a gap carries fewer signal
@@ -971,7 +972,7 @@ trial's placed cells at the starting utilization of 56%:
 
 The placed cells, 1,793.7 um2, are within 1% of release 1.0's 1,808 um2:
 the hold registers are gone and the read select has one level more. The
-band between the pin edge and the macro row's halo is 29.98 um tall.
+band between the pin edge and the macro row's halo is 29.912 um tall.
 
 The top keeps release 1.0's spine of 119.07 um, which holds its cells at
 release 1.0's utilization of 0.56. The die is 2 x 174.312 + 9.72 + 0.27 =
