@@ -214,8 +214,10 @@ of a file that the read select does not pick, and the access port's reads
 and writes never fall on one edge. The top's one survivor is of the same
 kind, a read decode bit of one slice's file.
 
-The top's DRC ran on 180 of its 900 windows and the slice's on 36 of 126,
-sign-off's own draw. No further draw was run.
+The DRC deck samples its windows. Two more draws of the slice (``--seed
+2`` and ``3``) and one of the top (``--seed 2``) found no judged marker, so
+three draws cover 59 of the slice's 126 windows and two cover 276 of the
+top's 900 (``scripts/drc_windows.py``).
 
 6. Release bars
 ===============
