@@ -54,6 +54,7 @@ RF 4.06 gaps           ``ctn_slice``   routed         +40.6     0.0       +10.3 
 RF placed, 239 rows    ``ctn_slice``   placed         +14.0     0.0       -0.6           0.099     none yet  1,792
 RF routed, 239 rows    ``ctn_slice``   routed         +22.0     0.0       +5.0           0         0         1,994.5
 RF routed              ``tobago_ctn``  routed         +6.5      0.0       +13.2          0         0         3,212.1
+RF slices closed       ``tobago_ctn``  routed         +9.1      0.0       +12.4          0         0         3,203.1
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -106,7 +107,8 @@ rows' levels are built at the speed grade's configurations
 
 The record "Register-file derivative: runs" gives the RF rows: the trial
 at the planned 3.736 um gaps (level ``ctn_slice_rf_trial``), the chosen row
-of 4.06 um gaps at 240 rows and at the outline's 239 rows, and the top. The
+of 4.06 um gaps at 240 rows and at the outline's 239 rows, and the top
+before and after M2 to M4 were closed over its slices. The
 RF rows' levels are built at the derivative's configurations
 (``ctn_slice_rf``, ``tobago_ctn_rf``). The pictures
 ``ctn_slice_rf_layout.png``, ``tobago_ctn_rf_layout.png``, the two
