@@ -233,3 +233,21 @@ folder, on the same layouts. Both gave SIGNOFF PASS:
 The slice's release run counts the top bench alone and caught 28 of 30 and
 18 of 20 drawn mutants. The top's caught 29 of 30 and 20 of 20, its one
 survivor a read decode bit of one slice's file, which changes no port.
+
+7. Release 1.3
+==============
+
+``make signoff`` was run in a fresh clone of commit 14c8cae, with an empty
+build folder and an empty HOME. It rebuilt releases 1.0 to 1.2 and the
+derivative from the sources, signed off all ten configurations and ran the
+own checks of every set, in 168 minutes, and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_rf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_rf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The eight other configurations gave SIGNOFF PASS as well. The DEF, GDS,
+netlist and SPEF of releases 1.0 to 1.2 (32 files) were identical to those
+built before the derivative's shared settings were added, and the
+derivative's eight files to those of its recorded runs.
