@@ -1013,3 +1013,107 @@ folder. The slice's abstract leaves a 1 um band along its edges open, and
 its own vias onto its pins are not in it, so the top closes M2 to M4 over
 each slice before routing and meets the slice's M5 pins on M5 and above. The views share the cell names ``ctn_slice`` and ``tobago_ctn``
 with those of the other releases, so the sets are never loaded together.
+
+19 Statistics hold
+==================
+
+Release 1.4 is the design after the late change with one more meaning for
+the EWMA shift: with ALPHA = 0 the statistics are held. Every sample is
+still normalized against its stored entry by section 4.3, with its code,
+``out_clip`` and the SAMPLES and CLIPPED counters as in section 11, but no
+statistics entry is written. Software can then hold the bandpass through a
+calibration injection, or normalize against a preloaded bandpass, and
+resume by writing a shift of 1 to 15. The change is made in metal only on
+release 1.0's closed databases, in the configurations ``ctn_slice_metal``
+and ``tobago_ctn_metal``, and is signed off with release 1.0's limits.
+
+19.1 Function
+-------------
+
+The table below gives what a sample does at each shift in release 1.4.
+
+==========================  ========================  ========================
+Item                        ALPHA = 0                 ALPHA = 1 to 15
+==========================  ========================  ========================
+Code                        section 4.3 and 11        section 4.3 and 11
+``out_clip``, CLIPPED       1 and counted for a       1 and counted for a
+                            clipped sample            clipped sample
+SAMPLES                     counts the sample         counts the sample
+Entry after an unclipped    unchanged                 updated by section 4.4
+sample
+Entry after a clipped       unchanged                 unchanged
+sample
+==========================  ========================  ========================
+
+The register, its reset value of 8, the AXI4-Lite side, the other rows of
+the register map and the statistics window are unchanged. An access write
+while the shift is 0 writes its entry as at any other shift, and a read
+returns the stored entry, so software can preload a bandpass while held and
+then set the run bit.
+
+The decision to hold is taken from the shift that travels with the sample
+from L2 (``ewma_shift_l3`` to ``ewma_shift_l6``), the one that its own
+arithmetic used. A write of ALPHA while samples are in the lanes therefore
+divides the words at one sample: each word earlier than it takes the old
+shift for both its update and its decision, and each later one the new
+shift. A word is never written with a weight of 1, and never with one
+shift's arithmetic and the other's decision. Which words fall on either
+side follows section 2 of the interface document (words within four
+cycles of the write response may use either value).
+
+A core reset while held leaves the entries and the shift register as for
+any core reset (section 9), and an access in the first cycle after the
+reset is handled like any other.
+
+19.2 Logic
+----------
+
+In the RTL the flag that the late change carries from L6 to L10 becomes a
+"do not write" flag from L7 on:
+
+  clipped_l7 <= clipped_l6 | (ewma_shift_l6 == 0)
+
+The code and ``out_clip`` at L6 are untouched. The flag flops from L7 to
+L10 are the late change's spare DFFHQN flops, each with an inverter in
+front of it, so that each QN carries the inverted flag, and the write
+enable is NAND2(valid, clipped_l10_n). The shift registers are scan flops
+with only QN, so their nets carry !s0 to !s3, and ``clipped_l6`` gives
+``clip_state_n``. The hold is wired from spare gates of each lane as the
+table below gives.
+
+=====================  ===========================  ============================
+Gate                   Inputs                       Output
+=====================  ===========================  ============================
+AND2                   !s0, !s1                     low_pair (1 at s1:0 = 0)
+AND2                   !s2, !s3                     high_pair (1 at s3:2 = 0)
+NAND2                  low_pair, high_pair          nonzero
+NAND2                  clip_state_n, nonzero        D of the L7 flag flop
+=====================  ===========================  ============================
+
+The last gate gives clipped_l6 | (shift == 0), in place of the late change's
+inverter, whose input is tied low again. That takes the 2 free AND2 and 2
+free NAND2 of each lane and leaves 4 NOR2, 2 AO22 and the freed inverter
+free for a later change.
+
+19.3 Metal-only rules
+---------------------
+
+Every cell, tap, tie and filler keeps its master, name, place and
+orientation, and only wires and vias change. Each configuration's
+``[frozen]`` table keeps the base layers, ports, pins, pin order and
+outline against release 1.0's routed database after the late change, and
+the top also its netlist and placement. Both levels have goals of no cell
+added and no cell removed.
+
+The slice keeps its outline, pins, abstract and timing arcs, so the top
+is not edited. Its netlist, placement and wires stay as they are, and it
+is signed off again with the new slice's netlist, parasitics, timing views
+and GDS.
+
+19.4 Releases
+-------------
+
+Releases 1.0 to 1.3 keep the old meaning of ALPHA = 0 (section 4.4 with a
+weight of 1), and their sources, databases and sign-off are unchanged. The
+release 1.4 hand-off set shares the cell names ``ctn_slice`` and
+``tobago_ctn`` with the others and is an alternative to them.
