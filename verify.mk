@@ -57,19 +57,37 @@ signoff-1.0: handoff
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
-# Release 1.0, the compact derivative, the speed grade and the register-file
-# derivative. A slice is signed off before its top, whose level check reads
-# the slice's report.
-signoff: handoff compact-handoff speed-handoff rf-handoff
+# $(call signoff_release,SLICE,TOP,CHECKS): one release's slice, then its
+# top, whose level check reads the slice's report, then its own checks
+define signoff_release
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(SIGNOFF) run signoff/ctn_slice_compact.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/tobago_ctn_compact.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k compact-checks || status=1; \
-	$(SIGNOFF) run signoff/ctn_slice_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/tobago_ctn_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k speed-checks || status=1; \
-	$(SIGNOFF) run signoff/ctn_slice_rf.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/tobago_ctn_rf.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k rf-checks || status=1; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k $(3) || status=1; \
 	exit $$status
+endef
+
+.PHONY: signoff-run-closed signoff-run-eco signoff-run-compact signoff-run-1250 signoff-run-rf signoff-run-metal
+signoff-run-closed:
+	$(call signoff_release,ctn_slice,tobago_ctn,checks)
+signoff-run-eco:
+	$(call signoff_release,ctn_slice_eco,tobago_ctn_eco,eco-checks)
+signoff-run-compact:
+	$(call signoff_release,ctn_slice_compact,tobago_ctn_compact,compact-checks)
+signoff-run-1250:
+	$(call signoff_release,ctn_slice_1250,tobago_ctn_1250,speed-checks)
+signoff-run-rf:
+	$(call signoff_release,ctn_slice_rf,tobago_ctn_rf,rf-checks)
+signoff-run-metal:
+	$(call signoff_release,ctn_slice_metal,tobago_ctn_metal,metal-checks)
+
+# Release 1.0 and the late change, the compact derivative, the speed grade,
+# the register-file derivative and the statistics hold. Every layout and
+# hand-off set is built first, one at a time; the releases are then signed
+# off side by side, SIGNOFF_GROUPS at a time with SIGNOFF_GROUP_JOBS each.
+SIGNOFF_GROUPS     ?= 6
+SIGNOFF_GROUP_JOBS ?= 3
+
+signoff: handoff compact-handoff speed-handoff rf-handoff metal-handoff
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_GROUPS) SIGNOFF_JOBS=$(SIGNOFF_GROUP_JOBS) \
+	  signoff-run-closed signoff-run-eco signoff-run-compact signoff-run-1250 signoff-run-rf signoff-run-metal

@@ -13,7 +13,7 @@ METAL_PATCHES := $(sort $(wildcard metal/*.patch))
 # patched model writes the vectors again.
 $(METAL_DIR)/src.sha: FORCE
 	@mkdir -p $(METAL_DIR)
-	@$(STAMP) $@ $(ECO_PATCHES) $(METAL_PATCHES) metal/metal.mk eco/design_files.py \
+	@$(STAMP) $@ $(ECO_PATCHES) $(METAL_PATCHES) eco/design_files.py \
 	  $(shell find $(ECO_COPY) -type f | sort)
 
 $(METAL_SRC)/done: $(METAL_DIR)/src.sha
@@ -203,3 +203,69 @@ metal-faults: $(ECO_SLICE)/final.def $(METAL_TOP)/reports/abstract.txt
 	! $(PYTHON) metal/abstract_clearance.py $(ECO_SLICE)/views/ctn_slice.lef $(METAL_SLICE)/views/ctn_slice.lef \
 	  $(METAL_FAULT_DIR)/clearance.def ctn_slice 0.1 $(METAL_FAULT_DIR)/clearance.txt > /dev/null
 	grep "u_slice0: top net fault_band_wire on M3" $(METAL_FAULT_DIR)/clearance.txt
+
+# ----------------------------------------------------------------------------
+# Own checks of the layouts with the hold
+# ----------------------------------------------------------------------------
+# The scan chains and feed points are release 1.0's, which the hold keeps.
+METAL_CHECKS_DIR := $(BUILD_ROOT)/checks_metal
+
+.PHONY: metal-checks
+metal-checks: metal metal-equivalence metal-faults $(SUPPLY_POINTS)
+	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(METAL_CHECKS_DIR) \
+	  SLICE_NETLIST=$(METAL_SLICE)/final.v TOP_NETLIST=$(METAL_TOP)/final.v \
+	  SLICE_DEF=$(METAL_SLICE)/final.def TOP_DEF=$(METAL_TOP)/final.def SLICE_LEF=$(METAL_SLICE)/views/ctn_slice.lef \
+	  FOUR_STATE_RTL=$(METAL_SRC)/rtl \
+	  FLAT_ARGS="--top-netlist $(METAL_TOP)/final.v --slice-netlist $(METAL_SLICE)/final.v \
+	    --top-spef $(METAL_TOP)/final.spef --slice-spef $(METAL_SLICE)/final.spef" \
+	  checks
+
+# ----------------------------------------------------------------------------
+# Sign-off of the hold
+# ----------------------------------------------------------------------------
+.PHONY: signoff-metal
+signoff-metal: metal-handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/ctn_slice_metal.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/tobago_ctn_metal.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k metal-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off set of the hold
+# ----------------------------------------------------------------------------
+# Release 1.0's set with the hold's layouts, in a folder of its own. The
+# sets share the cell names ctn_slice and tobago_ctn and are never loaded
+# together. The slice's pins and budgets are release 1.0's.
+METAL_HANDOFF_DIR := $(BUILD_ROOT)/handoff_metal
+
+$(METAL_SLICE)/sdc/%.sdc: $(METAL_SLICE)/final.def flow/write_sdc.tcl constraints/ctn_slice.sdc
+	@mkdir -p $(@D)/logs
+	$(call layout_run,flow/write_sdc.tcl,$(METAL_SLICE)/final.odb,$(@D)/$*,MODE=$*)
+
+$(METAL_TOP)/sdc/%.sdc: $(METAL_TOP)/final.def flow/write_sdc.tcl constraints/tobago_ctn.sdc
+	@mkdir -p $(@D)/logs
+	$(call layout_run,flow/write_sdc.tcl,$(METAL_TOP)/final.odb,$(@D)/$*,MODE=$*)
+
+# $(call metal_handoff_level,LEVEL,DIR)
+define metal_handoff_level
+	@mkdir -p $(METAL_HANDOFF_DIR)/$(1)
+	cp $(2)/final.gds $(METAL_HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/final.v $(METAL_HANDOFF_DIR)/$(1)/$(1).v
+	cp $(2)/final.spef $(METAL_HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(2)/final.odb $(METAL_HANDOFF_DIR)/$(1)/$(1).odb
+	cp $(2)/views/$(1).lef $(2)/views/$(1)_slow.lib $(2)/views/$(1)_typical.lib $(2)/views/$(1)_fast.lib \
+	  $(METAL_HANDOFF_DIR)/$(1)/
+	for mode in $(SDC_MODES); do cp $(2)/sdc/$$mode.sdc $(METAL_HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc || exit 1; done
+endef
+
+.PHONY: metal-handoff
+metal-handoff: metal-checks $(METAL_TOP)/views/done doc/slice_pins.rst \
+  $(foreach mode,$(SDC_MODES),$(METAL_SLICE)/sdc/$(mode).sdc $(METAL_TOP)/sdc/$(mode).sdc)
+	@rm -rf $(METAL_HANDOFF_DIR)
+	$(call metal_handoff_level,ctn_slice,$(METAL_SLICE))
+	$(call metal_handoff_level,tobago_ctn,$(METAL_TOP))
+	cp doc/slice_pins.rst $(METAL_HANDOFF_DIR)/ctn_slice/
+	@mkdir -p $(METAL_HANDOFF_DIR)/flat_timing
+	cp $(METAL_CHECKS_DIR)/flat/reports/*.txt $(METAL_HANDOFF_DIR)/flat_timing/
+	@echo "hand-off set of the statistics hold in $(METAL_HANDOFF_DIR)"
