@@ -76,6 +76,7 @@ $(RF_SLICE_DIR)/%: private STAGE_ENV = $(call level_env,ctn_slice_rf)
 $(RF_TOP_DIR)/%:   private STAGE_ENV = $(call level_env,tobago_ctn_rf)
 
 include tools/rf.mk
+include rf/bench.mk
 
 RF_LEVELS := ctn_slice_rf tobago_ctn_rf
 

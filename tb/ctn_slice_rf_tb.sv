@@ -2,6 +2,69 @@
 // ctn_slice_rf_tb.sv - slice testbench for register-file statistics
 // ============================================================================
 
+// ============================================================================
+// Read clock edges of the register files
+// ============================================================================
+package rf_read_watch_pkg;
+
+  import ctn_pkg::*;
+
+  localparam int FILES = LANES * 8;
+
+  // Explicit starting values, because the simulators fill the others at random
+  bit    watched       [FILES] = '{default: 1'b0};
+  int    edges         [FILES] = '{default: 0};
+  int    watchers            = 0;
+  string unplaced            = "";
+
+  // File number from the macro instance's path, u_bank<N>.u_macro. The
+  // netlists keep that part of the name in an escaped identifier.
+  function automatic int bank_number(string path);
+    for (int start = path.len() - 7; start >= 0; start--) begin
+      if (path.substr(start, start + 5) == "u_bank" && path.getc(start + 6) inside {["0":"9"]}) begin
+        int number;
+        number = 0;
+        for (int place = start + 6; place < path.len() && path.getc(place) inside {["0":"9"]}; place++) begin
+          number = 10 * number + int'(path.getc(place) - "0");
+        end
+        return number;
+      end
+    end
+    return -1;
+  endfunction
+
+endpackage
+
+module rf_read_watch (
+  input wire rclk
+);
+
+  import rf_read_watch_pkg::*;
+
+  int file = -1;
+
+  initial begin
+    string path;
+    int    number;
+    path   = $sformatf("%m");
+    number = bank_number(path);
+    watchers++;
+    if (number < 0 || number >= FILES || watched[number]) begin
+      unplaced = path;
+    end else begin
+      watched[number] = 1'b1;
+      file            = number;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (file >= 0) begin
+      edges[file]++;
+    end
+  end
+
+endmodule
+
 module ctn_slice_rf_tb;
 
   import ctn_pkg::*;
@@ -465,6 +528,74 @@ module ctn_slice_rf_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Read clocks of the register files
+  // ==========================================================================
+  // A lane reads the file of its sample's entry, and the access port the
+  // file of an accepted read, in the cycle after the request. The file's
+  // rclk rises once at the end of that cycle, which the falling edge of the
+  // next cycle sees. A file is clocked in no other cycle.
+  localparam int READ_CLOCK_DELAY = 2;
+
+  bind fakeregfile_128x64 rf_read_watch u_read_watch (.rclk(rclk));
+
+  logic [FILE_COUNT-1:0] read_expected     [READ_CLOCK_DELAY + 1];
+  int                    read_edges_seen   [FILE_COUNT];
+  int                    read_clock_edges  = 0;
+  int                    read_clock_misses = 0;
+
+  function automatic void expect_read(int file);
+    read_expected[(cycle + READ_CLOCK_DELAY) % (READ_CLOCK_DELAY + 1)][file] = 1'b1;
+  endfunction
+
+  function automatic void clear_read_clocks();
+    for (int slot = 0; slot <= READ_CLOCK_DELAY; slot++) begin
+      read_expected[slot] = '0;
+    end
+    for (int file = 0; file < FILE_COUNT; file++) begin
+      read_edges_seen[file] = rf_read_watch_pkg::edges[file];
+    end
+  endfunction
+
+  function automatic void check_read_clocks();
+    int slot;
+    slot = cycle % (READ_CLOCK_DELAY + 1);
+    for (int file = 0; file < FILE_COUNT; file++) begin
+      int edges;
+      edges = rf_read_watch_pkg::edges[file] - read_edges_seen[file];
+      read_edges_seen[file] = rf_read_watch_pkg::edges[file];
+      read_clock_edges += edges;
+      if (edges != 0 && !read_expected[slot][file]) begin
+        read_clock_misses++;
+        report_error($sformatf("read clock of file %0d rose with no read of the file", file));
+      end else if (edges == 0 && read_expected[slot][file]) begin
+        read_clock_misses++;
+        report_error($sformatf("read clock of file %0d did not rise for a read of the file", file));
+      end else if (edges > 1) begin
+        read_clock_misses++;
+        report_error($sformatf("read clock of file %0d rose %0d times in one cycle", file, edges));
+      end
+    end
+    read_expected[slot] = '0;
+  endfunction
+
+  // Where the bind reaches no macro, as in a netlist that renames the
+  // register file, the check cannot look, so the run fails.
+  task automatic require_read_watch();
+    if (rf_read_watch_pkg::watchers != FILE_COUNT) begin
+      bench_fail($sformatf("read clocks of %0d register files found, expected %0d",
+                           rf_read_watch_pkg::watchers, FILE_COUNT));
+    end
+    if (rf_read_watch_pkg::unplaced != "") begin
+      bench_fail($sformatf("no file number or a repeated one in %s", rf_read_watch_pkg::unplaced));
+    end
+    for (int file = 0; file < FILE_COUNT; file++) begin
+      if (!rf_read_watch_pkg::watched[file]) begin
+        bench_fail($sformatf("read clock of file %0d is not watched", file));
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     bit      run_registered;
     access_t due;
@@ -488,9 +619,15 @@ module ctn_slice_rf_tb;
                                rdata_model));
       end
 
+      // Read clocks due in this cycle
+      check_read_clocks();
+
       // New request and new sample
       if (st_req === 1'b1) begin
         issue_access(run_registered);
+        if (!st_write && !run_registered) begin
+          expect_read(file_of(int'(st_addr)));
+        end
       end else if (st_req !== 1'b0) begin
         bench_fail("unknown on st_req");
       end
@@ -503,7 +640,12 @@ module ctn_slice_rf_tb;
       check_lane_out();
       if (in_valid === 1'b1) begin
         take_sample();
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_read(LANE_FILES * lane + int'(in_entry) % LANE_FILES);
+        end
       end
+    end else begin
+      clear_read_clocks();
     end
 
     rst_n_last     = rst_n;
@@ -550,6 +692,7 @@ module ctn_slice_rf_tb;
     wait_cycles(8);
     rst_n = 1'b1;
     next_cycle();
+    require_read_watch();
     armed = 1'b1;
     wait_cycles(2);
   endtask
@@ -917,6 +1060,11 @@ module ctn_slice_rf_tb;
     wait_cycles(8);
     $display("%s: %0d writes and %0d reads taken, %0d reads checked, %0d samples, %0d codes checked, %0d cycles",
              test_name, taken_writes, taken_reads, checked_reads, samples, codes_checked, cycle);
+    $display("%s: %0d register file read clock edges, %0d out of place", test_name, read_clock_edges,
+             read_clock_misses);
+    require(read_clock_edges == taken_reads + LANES * samples,
+            $sformatf("%0d read clock edges for %0d reads and %0d samples", read_clock_edges, taken_reads,
+                      samples));
     if (error_count != 0) begin
       bench_fail($sformatf("%0d errors", error_count));
     end
