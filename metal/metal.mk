@@ -33,6 +33,8 @@ $(METAL_RTL_FILES): $(METAL_SRC)/done ;
 .PHONY: metal-src metal-model
 metal-src: $(METAL_SRC)/done
 
+include metal/bench.mk
+
 metal-model: $(METAL_SRC)/done
 	cd $(METAL_SRC) && $(PYTHON) model/ctn_model.py --selftest
 
@@ -192,7 +194,7 @@ metal-equivalence: $(METAL_SLICE)/reports/equivalence.txt $(METAL_SLICE)/reports
 METAL_FAULT_DIR := $(BUILD_ROOT)/metal/faults
 
 .PHONY: metal-faults
-metal-faults: $(ECO_SLICE)/final.def $(METAL_TOP)/reports/abstract.txt
+metal-faults: $(ECO_SLICE)/final.def $(METAL_TOP)/reports/abstract.txt $(SLICE_DIR)/final.gds $(ECO_SLICE)/final.gds
 	@mkdir -p $(METAL_FAULT_DIR)
 	@$(call level_env,ctn_slice) STAGE_IN=$(ECO_SLICE)/final.def STAGE_OUT=$(METAL_FAULT_DIR)/polarity \
 	  $(ODB_PYTHON) tests/cases/metal_plan_polarity.py > $(METAL_FAULT_DIR)/polarity.log 2>&1
@@ -203,6 +205,9 @@ metal-faults: $(ECO_SLICE)/final.def $(METAL_TOP)/reports/abstract.txt
 	! $(PYTHON) metal/abstract_clearance.py $(ECO_SLICE)/views/ctn_slice.lef $(METAL_SLICE)/views/ctn_slice.lef \
 	  $(METAL_FAULT_DIR)/clearance.def ctn_slice 0.1 $(METAL_FAULT_DIR)/clearance.txt > /dev/null
 	grep "u_slice0: top net fault_band_wire on M3" $(METAL_FAULT_DIR)/clearance.txt
+	! $(PYTHON) metal/gds_layers.py $(SLICE_DIR)/final.gds $(ECO_SLICE)/final.gds ctn_slice \
+	  $(METAL_FAULT_DIR)/gds_layers.txt > /dev/null
+	grep "layers below M1's vias differ" $(METAL_FAULT_DIR)/gds_layers.txt
 
 # ----------------------------------------------------------------------------
 # Own checks of the layouts with the hold
@@ -210,8 +215,17 @@ metal-faults: $(ECO_SLICE)/final.def $(METAL_TOP)/reports/abstract.txt
 # The scan chains and feed points are release 1.0's, which the hold keeps.
 METAL_CHECKS_DIR := $(BUILD_ROOT)/checks_metal
 
-.PHONY: metal-checks
-metal-checks: metal metal-equivalence metal-faults $(SUPPLY_POINTS)
+# Layers on which the GDS of each level differs from release 1.0's
+$(METAL_SLICE)/reports/gds_layers.txt: $(METAL_SLICE)/final.gds $(ECO_SLICE)/final.gds metal/gds_layers.py
+	$(PYTHON) metal/gds_layers.py $(ECO_SLICE)/final.gds $< ctn_slice $@
+
+$(METAL_TOP)/reports/gds_layers.txt: $(METAL_TOP)/final.gds $(ECO_TOP)/final.gds metal/gds_layers.py
+	$(PYTHON) metal/gds_layers.py $(ECO_TOP)/final.gds $< tobago_ctn $@
+
+.PHONY: metal-checks metal-gds-layers
+metal-gds-layers: $(METAL_SLICE)/reports/gds_layers.txt $(METAL_TOP)/reports/gds_layers.txt
+
+metal-checks: metal metal-equivalence metal-faults metal-gds-layers metal-patch-mutants $(SUPPLY_POINTS)
 	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(METAL_CHECKS_DIR) \
 	  SLICE_NETLIST=$(METAL_SLICE)/final.v TOP_NETLIST=$(METAL_TOP)/final.v \
 	  SLICE_DEF=$(METAL_SLICE)/final.def TOP_DEF=$(METAL_TOP)/final.def SLICE_LEF=$(METAL_SLICE)/views/ctn_slice.lef \
