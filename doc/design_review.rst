@@ -21,7 +21,10 @@ review of the plan of the speed grade (section 17), in which the paths,
 budgets and drop were computed again at 0.8 ns. Findings 30 to 33 come from
 a review of the plan of the register-file derivative (section 18), in which
 the access port, the power and the floorplan were worked through with the
-kit's views of both memories.
+kit's views of both memories. Findings 34 to 36 come from a review of the
+plan of the metal-only statistics hold (section 19), in which the spare
+wiring, the changes of ALPHA and the frozen rules were worked through on
+the released sources and records.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +332,40 @@ kit's views of both memories.
        release 1.0's width and the top its spine of 119.07 um.
      - the trial record of both levels, and sign-off's die-area goals on
        both levels
+   * - 34
+     - A NOR2 in front of the L7 flag flop puts the true "do not write"
+       flag on QN, so at ALPHA 8 an unclipped sample is never written and a
+       clipped one is, which undoes the late change.
+     - high
+     - The flag flop's D takes NAND2(clip_state_n, nonzero), which is
+       clipped_l6 | (shift == 0), in place of the late change's inverter,
+       with nonzero = NAND2(AND2(!s0, !s1), AND2(!s2, !s3)) from the shift
+       flops' QN nets (section 19.2).
+     - the routed slice netlist proved equal to the hold's RTL and release
+       1.0's netlist proved unequal to it (``make metal-equivalence``), and
+       the patched bench on the routed netlists (sign-off's gatesim on
+       ``ctn_slice_metal`` and ``tobago_ctn_metal``), with an unclipped
+       sample written and a clipped one not written at ALPHA 8
+   * - 35
+     - The shift registers are scan flops with only QN, so an AND of NORs
+       on their nets is 1 at a shift of 15, not 0: ALPHA 15 would hold and
+       ALPHA 0 would update with a weight of 1.
+     - medium
+     - The compare of finding 34 on the QN nets. The edit's plan reads each
+       tapped net's polarity from its driver and stops where it is not the
+       complement of the shift bit.
+     - the patched bench holding at ALPHA 0 and updating at ALPHA 15 on the
+       routed netlists, and ``make metal-faults``, in which the plan stops
+       on a copy whose shift flop gives Q
+   * - 36
+     - The new branch loads the shift nets, which also carry the variance
+       shift from ``ewma_shift_l6`` to ``variance_next_l7``, and a
+       metal-only change can neither resize nor buffer that path.
+     - medium
+     - The spares are tapped from the buffered copy of each shift net
+       nearest to them, never from the flop's own output net, and the
+       path's slack is reported before and after the edit, from the global
+       routes and on the routed layout.
+     - sign-off's setup at SS on ``ctn_slice_metal``, with the
+       ``variance_next_l7`` path's slack in the record (record "Statistics
+       hold", section 3)

@@ -195,3 +195,47 @@ The derivative's set shares the cell names ``ctn_slice`` and
 ``tobago_ctn`` with the sets of releases 1.0 to 1.2 and is an alternative
 to them. As in section 7, only one set may be loaded, and each view must be
 named by its path.
+
+10 Statistics hold
+==================
+
+Release 1.4 is release 1.0 after the late change with one more meaning of
+ALPHA (Tobago-CTN design specification, section 19). For software, the
+only change is ALPHA = 0, which now holds the statistics: every sample is
+still normalized against its entry, with its code, clip flag and counters,
+and no entry is written. Writing ALPHA = 0 before an injection and the old
+shift after it keeps the bandpass through the injection. A bandpass can be
+preloaded while held, with run clear, and normalized against without
+change for as long as ALPHA stays 0. A change of ALPHA while running
+divides the words at one sample, each word held or updated by the value it
+uses. Code written for releases 1.0 to 1.3 that set ALPHA = 0 for a
+weight of 1 must set another value.
+
+The change is made in metal only. Every cell, tap, tie and filler of both
+levels is release 1.0's, with the same master, name, place and
+orientation, and the clocks, ports, pin order, latencies, budgets, supply
+pins and feed points of sections 1 to 6 apply unchanged. The GDS of each
+level differs from release 1.0's after the late change only on the layers
+below (``make metal-gds-layers``); the slice's differences appear four
+times in the top, whose own shapes are unchanged.
+
+=====  ====================================================
+Level  Layers that differ
+=====  ====================================================
+Slice  M2, V1, V2, M3, V3, M4, V4, M5, V5, M6
+Top    M2, V1, V2, M3, V3, M4, V4, M5, V5, M6 (slices only)
+=====  ====================================================
+
+The slice's abstract keeps its size and pins. Its open edge band changes
+in a few M2 and M3 shapes near ``out_clip``'s driver, because the hold
+reroutes ``clip_state_n``, which drives that output, and no wire of the
+top lies within 0.1 um of them (``make metal-checks``). A level above that
+reached the slice's pins in that band would need the same check.
+
+``make metal-handoff`` builds the hold's hand-off set in
+``build/handoff_metal``, with the files of section 6 for each level, the
+ECO databases, the flat timing reports, and the slice's pin order and
+budgets, which are release 1.0's (doc/slice_pins.rst). The set shares the
+cell names ``ctn_slice`` and ``tobago_ctn`` with the sets of releases 1.0
+to 1.3 and is an alternative to them. As in section 7, only one set may be
+loaded, and each view must be named by its path.

@@ -117,7 +117,8 @@ register is 32 bits wide.
 Offset      Name        Bits  Reset  Function
 ==========  ==========  ====  =====  ========================================
 0x00000     CTRL        0     0      RUN: accept detector words
-0x00004     ALPHA       3:0   8      EWMA shift k, weight 2^-k
+0x00004     ALPHA       3:0   8      EWMA shift k, weight 2^-k (0: hold,
+                                     release 1.4)
 0x00008     CLIP        6:0   96     clip level C in codes, 1 to 127
 0x0000C     STATUS      0     1      IDLE, read-only
                         1     0      FRAME_ERR, write 1 to clear
@@ -144,6 +145,13 @@ After the late change (Tobago-CTN design specification, section 11), a
 clipped sample appears in its tile as the zero code, CLIPPED still counts
 it, and its statistics entry reads back as it was before the sample.
 
+In release 1.4 (Tobago-CTN design specification, section 19), ALPHA = 0
+holds the statistics. Every sample is normalized against its entry and
+counted in SAMPLES, and in CLIPPED if it clips, and no entry is written.
+Statistics window writes and reads work as at any other shift. ALPHA 1 to
+15 keep their meaning. Releases 1.0 to 1.3 update with a weight of 1 at
+ALPHA = 0.
+
 STATUS.IDLE is 1 when the run bit is clear and no sample is in the lanes
 or on its way to them. FRAME_ERR is set by either kind of framing error
 (Tobago-CTN design specification, section 7.2). If a framing error and a
@@ -159,7 +167,9 @@ taken at that edge or later leaves the bit set.
 
 A new ALPHA or CLIP value applies to every word that enters the lanes at
 least four cycles after the write response. Words already in the lanes may
-use either value.
+use either value. In release 1.4 each word is held or updated according to
+the ALPHA value that its own update uses, so a word is never updated by
+one value and held by the other.
 
 2.1 Statistics window
 ---------------------
@@ -198,7 +208,9 @@ Read and write waiting at the slave     write first
 Framing error and FRAME_ERR clear in    bit stays set
 one cycle
 ALPHA or CLIP written while running     words within four cycles of the
-                                        response may use either value
+                                        response may use either value; in
+                                        release 1.4 a word is held or
+                                        updated by the value it uses
 ======================================  ======================================
 
 4 Resets
@@ -280,7 +292,11 @@ statistics entries are not cleared. ``out_valid``, ``out_code``
 and ``out_clip`` follow ``in_valid`` by 7 cycles, and the statistics of a
 sample are written back 11 cycles after ``in_valid``. After the late change
 a clipped sample gives 0 on ``out_code`` with ``out_clip`` set, and its
-entry is not written. Consecutive samples
+entry is not written. In release 1.4 a sample taken with ``cfg_shift`` at 0
+gives its code and ``out_clip`` as at any shift, and its entry is not
+written; the shift is the one registered with the sample, so a change of
+``cfg_shift`` divides the samples in flight at one sample. Consecutive
+samples
 must use consecutive entries, and ``in_valid`` must be low for at least
 12 cycles before a break in that sequence.
 

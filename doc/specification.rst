@@ -173,6 +173,9 @@ are arithmetic, so each step rounds half up. Each new value lies between the
 old value and the new sample's term, so M' fits in 31 bits and V'_fix in 48
 bits, and neither can go negative.
 
+In release 1.4 a shift of 0 holds the entry instead (section 19). Releases
+1.0 to 1.3 apply the update above at k = 0, with a weight of 1.
+
 V'_fix is returned to the floating form by truncation. If V'_fix = 0 then
 e' = 0 and m' = 0. Otherwise, with p the position of its leading one
 (0 to 47), e' = p + 1 and m' holds the 19 bits that follow the leading one,
@@ -417,7 +420,9 @@ An entry whose samples all clip is then never updated again. A constant
 channel at a shift of 0 drives its variance to zero once its mean equals
 the power, which takes one sample from a mean at that power and two from
 any other, and at zero variance every sample that differs from M_r clips,
-so the entry stays frozen at the first different power. At larger shifts the variance
+so the entry stays frozen at the first different power. Release 1.4 writes
+no entry at a shift of 0 (section 19), so this case and the shift-0 case
+below apply to releases 1.0 to 1.3 only. At larger shifts the variance
 of a constant channel settles at a floor instead, where the rounding of
 section 4.4 leaves it: 2^-9 count^2 at a shift of 8, where every sample
 that differs from M_r clips, and 0.25 count^2 at a shift of 15, where a
