@@ -283,3 +283,26 @@ metal-handoff: metal-checks $(METAL_TOP)/views/done doc/slice_pins.rst \
 	@mkdir -p $(METAL_HANDOFF_DIR)/flat_timing
 	cp $(METAL_CHECKS_DIR)/flat/reports/*.txt $(METAL_HANDOFF_DIR)/flat_timing/
 	@echo "hand-off set of the statistics hold in $(METAL_HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+runs/ctn_slice_metal_edit.png: $(METAL_SLICE)/final.def $(METAL_SLICE)/2_edit.def metal/edit_picture.py
+	$(PYTHON) metal/edit_picture.py $< $(METAL_SLICE)/1_plan.txt $(KIT)/lef/fakeram_256x64.lef $@ --width 1200
+
+.PHONY: metal-picture
+metal-picture: runs/ctn_slice_metal_edit.png
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# The patched model's self-test, the lock and design of both configurations,
+# and the patched benches on the hold's RTL.
+.PHONY: ci-metal
+ci-metal: metal-model
+	$(SIGNOFF) run signoff/ctn_slice_metal.toml --only lock,design -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/ci_ctn_slice_metal
+	$(SIGNOFF) run signoff/tobago_ctn_metal.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/ci_tobago_ctn_metal
+
+ci: ci-metal

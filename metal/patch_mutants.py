@@ -50,7 +50,12 @@ def fail(message):
 def build(copy, design, lane_file, folder, threads):
     """Verilator build of the top bench with lane_file in place of the lane."""
     bench = design["bench"]
-    files = [lane_file if Path(path) == copy / LANE_FILE else path for path in design["files"]]
+    # design.json may name the copy through a link, so paths are compared
+    # resolved, and the lane must be replaced exactly once.
+    target = (copy / LANE_FILE).resolve()
+    files = [lane_file if Path(path).resolve() == target else path for path in design["files"]]
+    if files.count(lane_file) != 1 and lane_file != str(target):
+        fail(f"{target} is not among the design's files exactly once")
     files += [str(copy / model) for model in MODELS] + bench["files"]
     for path in files:
         if not Path(path).is_file():

@@ -55,6 +55,20 @@ ctn_slice_eco,setup_slack_ns,0.027168
 ctn_slice_eco,synth_cells,10657
 ctn_slice_eco,timed_endpoints,11450
 ctn_slice_eco,wire_length_um,112528
+ctn_slice_metal,bench_cycles,19535
+ctn_slice_metal,bench_samples_per_cycle,8
+ctn_slice_metal,cell_area_um2,1999.87
+ctn_slice_metal,core_area_um2,5694.77
+ctn_slice_metal,die_area_um2,13225.1
+ctn_slice_metal,excepted_endpoints,0
+ctn_slice_metal,exceptions,4
+ctn_slice_metal,hold_slack_ns,0.010078
+ctn_slice_metal,period_ns,0.8889
+ctn_slice_metal,power_mw,58.7716
+ctn_slice_metal,setup_slack_ns,0.027147
+ctn_slice_metal,synth_cells,10713
+ctn_slice_metal,timed_endpoints,11450
+ctn_slice_metal,wire_length_um,112842
 ctn_slice_rf,bench_cycles,19535
 ctn_slice_rf,bench_samples_per_cycle,8
 ctn_slice_rf,cell_area_um2,1994.53
@@ -129,6 +143,21 @@ tobago_ctn_eco,setup_slack_ns,0.064152
 tobago_ctn_eco,synth_cells,8255
 tobago_ctn_eco,timed_endpoints,19790
 tobago_ctn_eco,wire_length_um,380200
+tobago_ctn_metal,bench_cycles,19535
+tobago_ctn_metal,bench_samples_per_cycle,8
+tobago_ctn_metal,cell_area_um2,3258.95
+tobago_ctn_metal,core_area_um2,41925.6
+tobago_ctn_metal,die_area_um2,97116.3
+tobago_ctn_metal,excepted_endpoints,16
+tobago_ctn_metal,exceptions,8
+tobago_ctn_metal,hold_slack_ns,0.012706
+tobago_ctn_metal,max_delays_ns,0.8889
+tobago_ctn_metal,period_ns,0.8889
+tobago_ctn_metal,power_mw,360.015
+tobago_ctn_metal,setup_slack_ns,0.064152
+tobago_ctn_metal,synth_cells,8255
+tobago_ctn_metal,timed_endpoints,19790
+tobago_ctn_metal,wire_length_um,380200
 tobago_ctn_rf,bench_cycles,19535
 tobago_ctn_rf,bench_samples_per_cycle,8
 tobago_ctn_rf,cell_area_um2,3203.05
