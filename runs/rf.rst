@@ -211,8 +211,9 @@ the reset of ``st_issued`` and the run lock, which release 1.0 also leaves
 to the slice bench, and one file's read enable stuck high
 (``stat_banks.sv``, line 179). The last changes no port: the extra read is
 of a file that the read select does not pick, and the access port's reads
-and writes never fall on one edge. The top's one survivor is of the same
-kind, a read decode bit of one slice's file.
+and writes never fall on one edge. It does clock a file in a cycle in which
+nothing reads it, which the bench now checks (section 8). The top's one
+survivor is of the same kind, a read decode bit of one slice's file.
 
 The DRC deck samples its windows. Two more draws of the slice (``--seed
 2`` and ``3``) and one of the top (``--seed 2``) found no judged marker, so
@@ -251,3 +252,46 @@ The eight other configurations gave SIGNOFF PASS as well. The DEF, GDS,
 netlist and SPEF of releases 1.0 to 1.2 (32 files) were identical to those
 built before the derivative's shared settings were added, and the
 derivative's eight files to those of its recorded runs.
+
+8. Read clock check
+===================
+
+The survivor "read enable of one file stuck high" changes no port, but
+the specification (section 18.3) clocks a file's read port only in a
+cycle in which a lane or the access port reads that file, so a bench can
+see it. The derivative's bench (``tb/ctn_slice_rf_tb.sv``) binds a watcher
+to every register file, counts the edges of its ``rclk`` pin, and expects
+one edge a cycle after each lane read (file 8l + e[2:0] of a valid sample)
+and each accepted access read, and none at any other time. It fails where
+the watchers do not find all 16 files, so that a netlist whose macro names
+it cannot read does not pass unseen.
+
+``make rf-read-enable-fault`` runs the bench's three runs on the sources
+and on a copy with file 12's read enable stuck at 1. The sources pass with
+no misplaced edge in 41,136, 11,112 and 12,395 edges, and each faulty run
+stops at cycle 10:
+
+.. code-block:: text
+
+   ERROR cycle 10: read clock of file 12 rose with no read of the file
+
+The slice's mutants were counted again with its extra benches
+(``signoff run signoff/ctn_slice_rf.toml --only lock,design,bench,mutants``
+on the sources of commit 3c73843):
+
+===============================  ============  ============
+Draw                             Before        With the check
+===============================  ============  ============
+All modules                      29/30         29/30
+Control logic                    19/20         20/20
+===============================  ============  ============
+
+The read decode mutant of that draw (``stat_banks.sv``, line 179, the
+compare in ``read_hit`` stuck at 1) is now caught by the ``lanes`` run. The
+one survivor is a lane stage clock gate held open (``valid[9]`` stuck at 1
+at the gate of stage 10), which changes no port and which this check does
+not watch. A release run counts the top bench alone, so there the read
+enable survivor stays, as section 6 gives. The check covers read clocks
+only; write clocks are not watched. The bench runs on the RTL in sign-off's
+mutant runs; sign-off's gate-level runs use the top bench only, so the
+check's run on the routed netlist rests on one run outside sign-off.
