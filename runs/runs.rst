@@ -55,6 +55,9 @@ RF placed, 239 rows    ``ctn_slice``   placed         +14.0     0.0       -0.6  
 RF routed, 239 rows    ``ctn_slice``   routed         +22.0     0.0       +5.0           0         0         1,994.5
 RF routed              ``tobago_ctn``  routed         +6.5      0.0       +13.2          0         0         3,212.1
 RF slices closed       ``tobago_ctn``  routed         +9.1      0.0       +12.4          0         0         3,203.1
+Hold, flop taps        ``ctn_slice``   global ECO     --        --        not taken      n/a       none yet  not taken
+Hold, buffered taps    ``ctn_slice``   routed ECO     +20.3     0.0       +10.1          n/a       0         1,999.9
+Hold, new views        ``tobago_ctn``  routed, timed  +56.6     0.0       +12.6          n/a       0         3,259.0
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -113,6 +116,14 @@ RF rows' levels are built at the derivative's configurations
 (``ctn_slice_rf``, ``tobago_ctn_rf``). The pictures
 ``ctn_slice_rf_layout.png``, ``tobago_ctn_rf_layout.png``, the two
 congestion maps of the trial and the two drop maps show the derivative.
+
+The record "Statistics hold" gives the hold's rows on release 1.0's routed
+databases after the late change (configurations ``ctn_slice_metal`` and
+``tobago_ctn_metal``): the first edit, whose taps on the shift flops' own
+nets slowed the variance shift path at the global routes, the edit with
+buffered taps that was kept, and the unedited top timed with the new
+slice views. The picture ``ctn_slice_metal_edit.png`` shows the nets that
+the edit touched.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 floorplans of the routed levels: the slices with their orientation, the
