@@ -32,15 +32,15 @@ to the flop, and stops where a net is not the complement that the gates
 need. The table below gives the gates of one lane; both lanes are wired
 alike.
 
-=====================  ====================  ===================================
-Spare                  Inputs                Output
-=====================  ====================  ===================================
-AND2x2 (``_12``)       !s0, !s1              ``metal_low_pair_laneN``
-AND2x2 (``_13``)       !s2, !s3              ``metal_high_pair_laneN``
-NAND2x1 (``_2``)       both pairs            ``metal_nonzero_laneN``
-NAND2x1 (``_3``)       clip_state_n, nonzero D of ``clipped_l7``
-INVx1 (``_8``)         tied low again        free
-=====================  ====================  ===================================
+=====================  ======================  =================================
+Spare                  Inputs                  Output
+=====================  ======================  =================================
+AND2x2 (``_12``)       !s0, !s1                ``metal_low_pair_laneN``
+AND2x2 (``_13``)       !s2, !s3                ``metal_high_pair_laneN``
+NAND2x1 (``_2``)       both pairs              ``metal_nonzero_laneN``
+NAND2x1 (``_3``)       clip_state_n, nonzero   D of ``clipped_l7``
+INVx1 (``_8``)         tied low again          free
+=====================  ======================  =================================
 
 Each shift bit is taken from the buffered copy of its net nearest to the
 gate, never from the flop's own QN net, and the table below gives the
@@ -170,8 +170,9 @@ Power, TT workload         58.77 mW          58.77 mW
 Wire length                112,528 um        112,840 um
 Cells added, removed       --                0, 0
 Cells resized, moved       --                0, 0
+Outline, pin order         --                0 changes
 Nets rerouted              --                27
-Base layers, pins, outline --                0 changes
+Base layers, pins          --                0 changes
 Mutants, all and control   --                30/30, 20/20
 Coverage, lines, branches  --                100%, 100%
 =========================  ================  ================
@@ -180,3 +181,133 @@ The slice's mutants count its extra bench, the locked slice bench; by the
 top bench alone they are 96.7% and 95.0%. The power is an estimate, since
 the SRAM's timing view is typical only and its power is the stated 4.0 mW.
 The DRC deck ran on 36 of the die's 144 windows.
+
+The top's whole run with --record used the new slice's LEF, Liberty of
+three corners, GDS and report, and the top's own DEF, netlist and SPEF as
+release 1.0 left them. The table below compares it with release 1.0's top
+after the late change.
+
+=========================  ================  ================
+Figure                     Release 1.0       Release 1.4
+=========================  ================  ================
+Verdict                    SIGNOFF PASS      SIGNOFF PASS
+Setup slack, SS            +64.2 ps          +64.2 ps
+Hold slack, FF             +12.7 ps          +12.7 ps
+IR drop, VDD               1.95%             1.95%
+Power, TT workload         360.02 mW         360.01 mW
+Netlist, placement, pins   --                0 changes
+Base layers, outline       --                0 changes
+Cells added, removed       --                0, 0
+Mutants, all and control   --                30/30, 20/20
+Coverage, lines, branches  --                100%, 100%
+=========================  ================  ================
+
+The top's DRC draw covered 202 of its 1,008 windows. Five more draws of
+the slice (``--only drc --seed 2`` to ``6``) passed with no judged
+marker. The draws of the slice together covered the windows given below
+(``scripts/drc_windows.py`` with ``--within 28,0,98,29``, the region of the
+touched nets).
+
+=======================  =============  ===================================
+Draws                    All windows    Windows over the touched nets
+=======================  =============  ===================================
+default, seeds 2 to 4    63 of 144      32 of 36
+default, seeds 2 to 6    72 of 144      34 of 36
+=======================  =============  ===================================
+
+7. Own checks
+=============
+
+``make metal-checks`` ran on the hold's layouts. Every check passed: both
+levels' scan chains shift (2,508 and 13,564 flops, all on their chains),
+four-state is clean on the RTL and the netlists, flat timing gives +20.3
+ps setup and +10.1 ps hold in both modes at every corner, the SLVT shares
+are 7.4% and 11.1%, the slice's utilization is 57.8%, the channels are
+9.72 um and the feed points are those of the routed grid. Each level's GDS
+differs from release 1.0's only on the layers M2 to M6 and V1 to V5
+(``make metal-gds-layers``), and no layer below M1's vias differs.
+
+``make metal-faults`` shows each of the hold's own checks failing on a
+faulty input:
+
+==========================  ==========================================  =======================================
+Check                       Faulty input                                Message
+==========================  ==========================================  =======================================
+Plan, polarity              lane 0's ``ewma_shift_l6[0]`` as a flop     ``net179 does not carry !s0, which the
+                            that gives Q                                gates need``
+Abstract clearance          the top's DEF with an M3 wire into the      ``u_slice0: top net fault_band_wire on
+                            slice's edge band                           M3 within 100 nm of a changed shape``
+GDS layers                  release 1.0's slice before the late         ``7 layers below M1's vias differ``
+                            change against the one after it
+==========================  ==========================================  =======================================
+
+8. Benches and mutants
+======================
+
+The patched benches hold the entry at a shift of 0 in their own
+arithmetic, the tracking test checks that every entry is held at a shift
+of 0, and the late change's test checks its shift-0 cases as held. The new
+hold test, run after the late test in one simulation, covers held traffic
+read back through AXI4-Lite, held and clipped samples together, ALPHA 8 to
+0 to 8 and 15 to 0 in mid-traffic with each entry checked as held or
+updated by its own sample's shift and never with a weight of 1, a core
+reset while held with a statistics access in the first cycle after it, a
+preload while held and a run against it, and ALPHA 15 and 8 still
+updating. On the late change's RTL it fails:
+
+.. code-block:: text
+
+   hold, ALPHA 0: entry 7 of lane 0 is aa508000778d8000, expected it kept at a550cbbbf78bfe7d
+
+``make metal-patch-mutants`` makes one mutant of the lane for each changed
+line or operator of the hold's RTL patch and runs the hold test on each.
+All seven are caught:
+
+====================================  ==========================================================
+Mutant                                First message
+====================================  ==========================================================
+OR as AND                             ALPHA 15: entry 69 of lane 0 ... expected it kept
+Clip term lost                        ALPHA 15: entry 69 of lane 0 ... expected it kept
+Compare inverted (shift != 0)         ALPHA 15: entry 5 of lane 0 ... written over ...
+Compare against all ones (15)         ALPHA 15: entry 5 of lane 0 ... written over ...
+Hold term stuck at 1                  ALPHA 15: entry 5 of lane 0 ... written over ...
+Hold term stuck at 0                  ALPHA 0: entry 71 of lane 0 ... expected it kept
+Decision from the port's shift        ALPHA 0 to 8: entry 404 of lane 0, taken 2 cycles before
+                                      the write: written with a weight of 1
+====================================  ==========================================================
+
+The first run of the script in the project's build folder passed every
+mutant: the design file names its sources through the build folder's
+link, and the script compared them unresolved, so no mutant replaced the
+lane. The script now resolves both and stops unless the lane is replaced
+exactly once.
+
+9. Release bars
+===============
+
+``signoff run --release`` was run on both configurations on the same
+layouts, the slice before the top. Both gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's release run counts the top bench alone and caught 29 of 30
+and 19 of 20 drawn mutants. The two survivors are the statistics port's
+run lock and the reset of ``st_issued`` (``stat_banks.sv``, lines 53 and
+56), which release 1.0 also leaves to the slice bench. The top's caught 30
+of 30 and 20 of 20.
+
+10. Not checked
+===============
+
+The slice's bench was given the new arithmetic only. It still refuses a
+change of ``cfg_shift`` with samples in the lanes, so the mid-traffic
+change is tested at the top alone. The bench's bound of 16 cycles before
+a write of ALPHA, outside which every word must take the old value, is the
+bench's own margin; the specification bounds only the side after the
+response. The router moved seven untouched neighbouring nets, and the
+slice's clock latencies moved by 0.1 ps. The DRC deck samples its
+windows, and two of the 36 windows over the touched nets (column 2 of row 0
+and column 9 of row 3) were in no draw.
