@@ -299,7 +299,25 @@ run lock and the reset of ``st_issued`` (``stat_banks.sv``, lines 53 and
 56), which release 1.0 also leaves to the slice bench. The top's caught 30
 of 30 and 20 of 20.
 
-10. Not checked
+10. Release 1.4
+===============
+
+``make signoff`` was run in a fresh clone of commit fe80322, with an empty
+build folder and an empty HOME. It rebuilt releases 1.0 to 1.3 and the
+hold from the sources, built the six hand-off sets one at a time, and then
+signed off the six releases side by side (six groups of three jobs), in
+163 minutes, and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctn_slice_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tobago_ctn_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ten other configurations gave SIGNOFF PASS as well, and every own
+check passed. The DEF, GDS, netlist and SPEF of the twelve levels were
+identical to those of the recorded runs.
+
+11. Not checked
 ===============
 
 The slice's bench was given the new arithmetic only. It still refuses a
