@@ -14,3 +14,11 @@ define rf_bench_sim
 	@poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(CHECK_THREADS) \
 	  --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1; echo $$? > $(3).status
 endef
+
+# $(call rf_netlist_sim,FILE_LIST,TOP,LOG,PLUSARGS): the same run of a slice
+# netlist, with the cells' timing off.
+define rf_netlist_sim
+	@echo "simulation  $(3)"
+	@poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) \
+	  --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1; echo $$? > $(3).status
+endef
