@@ -1,6 +1,35 @@
 # ============================================================================
-# bench.mk - faulty input of the derivative bench's read clock check
+# bench.mk - faulty inputs and netlist run of the bench's clock checks
 # ============================================================================
+
+RF_BENCH_TESTS := files back_to_back lanes
+
+# $(call rf_bench_list,RTL_DIR,LIST)
+define rf_bench_list
+	@{ for file in $(notdir $(filter-out %/ctn_slice.json,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RF_SRC)/designs/ctn_slice.json"))["files"]))'))); do \
+	     echo $(1)/$$file; done; \
+	   echo tb/models/fakeregfile_128x64.v; echo tb/models/asap7_cells.v; echo scripts/four_state_cells.v; \
+	   echo tb/ctn_slice_rf_tb.sv; } > $(2)
+endef
+
+# $(call rf_fault_run,DIR,TEST)
+define rf_fault_run
+	$(call rf_bench_sim,$(1)/good.f,ctn_slice_rf_tb,$(1)/good_$(2).log,+test=$(2) +period_ns=0.8889)
+	$(call rf_bench_sim,$(1)/faulty.f,ctn_slice_rf_tb,$(1)/faulty_$(2).log,+test=$(2) +period_ns=0.8889)
+endef
+
+# $(call rf_fault_judge,DIR,MESSAGE): every good run passes with no clock
+# message, and every faulty run fails with MESSAGE.
+define rf_fault_judge
+	@for test in $(RF_BENCH_TESTS); do \
+	  good=$(1)/good_$$test.log; faulty=$(1)/faulty_$$test.log; \
+	  test "$$(cat $$good.status)" = 0 || { echo "$$good: exit $$(cat $$good.status)"; exit 1; }; \
+	  test "$$(grep -v '^\[' $$good | tail -1)" = "BENCH PASS" || { echo "$$good: no BENCH PASS"; exit 1; }; \
+	  ! grep -q 'clock of file' $$good || { echo "$$good: clock message"; exit 1; }; \
+	  test "$$(cat $$faulty.status)" != 0 || { echo "$$faulty: passed"; exit 1; }; \
+	  grep -m1 -F '$(2)' $$faulty || { echo "$$faulty: no clock message"; exit 1; }; \
+	done
+endef
 
 # ----------------------------------------------------------------------------
 # Read enable stuck high
@@ -14,21 +43,6 @@ RF_READ_FAULT_DIR  := $(RF_DIR)/faults/read_enable
 RF_READ_FAULT_FILE := 12
 RF_READ_FAULT_TEXT := read clock of file $(RF_READ_FAULT_FILE) rose with no read of the file
 RF_READ_FAULT_LINE := assign file_read[FILE]     = (FILE == $(RF_READ_FAULT_FILE)) ? 1'b1 : read_hit;
-RF_READ_FAULT_TESTS := files back_to_back lanes
-
-# $(call rf_read_fault_list,RTL_DIR,LIST)
-define rf_read_fault_list
-	@{ for file in $(notdir $(filter-out %/ctn_slice.json,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RF_SRC)/designs/ctn_slice.json"))["files"]))'))); do \
-	     echo $(1)/$$file; done; \
-	   echo tb/models/fakeregfile_128x64.v; echo tb/models/asap7_cells.v; echo scripts/four_state_cells.v; \
-	   echo tb/ctn_slice_rf_tb.sv; } > $(2)
-endef
-
-# $(call rf_read_fault_run,TEST)
-define rf_read_fault_run
-	$(call rf_bench_sim,$(RF_READ_FAULT_DIR)/good.f,ctn_slice_rf_tb,$(RF_READ_FAULT_DIR)/good_$(1).log,+test=$(1) +period_ns=0.8889)
-	$(call rf_bench_sim,$(RF_READ_FAULT_DIR)/faulty.f,ctn_slice_rf_tb,$(RF_READ_FAULT_DIR)/faulty_$(1).log,+test=$(1) +period_ns=0.8889)
-endef
 
 .PHONY: rf-read-enable-fault
 rf-read-enable-fault: $(RF_SRC)/done tb/ctn_slice_rf_tb.sv
@@ -36,17 +50,92 @@ rf-read-enable-fault: $(RF_SRC)/done tb/ctn_slice_rf_tb.sv
 	cp -r $(RF_SRC) $(RF_READ_FAULT_SRC)
 	sed -i "s/^\( *\)assign file_read\[FILE\] *= read_hit;/\1$(RF_READ_FAULT_LINE)/" $(RF_READ_FAULT_SRC)/rtl/stat_banks.sv
 	grep -qF "$(RF_READ_FAULT_LINE)" $(RF_READ_FAULT_SRC)/rtl/stat_banks.sv
-	$(call rf_read_fault_list,$(RF_SRC)/rtl,$(RF_READ_FAULT_DIR)/good.f)
-	$(call rf_read_fault_list,$(RF_READ_FAULT_SRC)/rtl,$(RF_READ_FAULT_DIR)/faulty.f)
-	$(call rf_read_fault_run,files)
-	$(call rf_read_fault_run,back_to_back)
-	$(call rf_read_fault_run,lanes)
-	@for test in $(RF_READ_FAULT_TESTS); do \
-	  good=$(RF_READ_FAULT_DIR)/good_$$test.log; faulty=$(RF_READ_FAULT_DIR)/faulty_$$test.log; \
-	  test "$$(cat $$good.status)" = 0 || { echo "$$good: exit $$(cat $$good.status)"; exit 1; }; \
-	  test "$$(grep -v '^\[' $$good | tail -1)" = "BENCH PASS" || { echo "$$good: no BENCH PASS"; exit 1; }; \
-	  ! grep -q 'read clock of file' $$good || { echo "$$good: read clock message"; exit 1; }; \
-	  test "$$(cat $$faulty.status)" != 0 || { echo "$$faulty: passed"; exit 1; }; \
-	  grep -m1 -F '$(RF_READ_FAULT_TEXT)' $$faulty || { echo "$$faulty: no read clock message"; exit 1; }; \
-	done
+	$(call rf_bench_list,$(RF_SRC)/rtl,$(RF_READ_FAULT_DIR)/good.f)
+	$(call rf_bench_list,$(RF_READ_FAULT_SRC)/rtl,$(RF_READ_FAULT_DIR)/faulty.f)
+	$(call rf_fault_run,$(RF_READ_FAULT_DIR),files)
+	$(call rf_fault_run,$(RF_READ_FAULT_DIR),back_to_back)
+	$(call rf_fault_run,$(RF_READ_FAULT_DIR),lanes)
+	$(call rf_fault_judge,$(RF_READ_FAULT_DIR),$(RF_READ_FAULT_TEXT))
 	@echo "the read clock check failed on the stuck read enable of file $(RF_READ_FAULT_FILE) only"
+
+# ----------------------------------------------------------------------------
+# Write enable stuck high
+# ----------------------------------------------------------------------------
+# The same runs on a copy whose file 5 has its write enable, the enable of
+# its write clock gate, stuck at 1. The copy also writes file 5 in every
+# cycle and spoils its data, so the faulty runs must show the bench's write
+# clock message and not only a data error.
+RF_WRITE_FAULT_SRC  := $(RF_DIR)/faults/write_enable_src
+RF_WRITE_FAULT_DIR  := $(RF_DIR)/faults/write_enable
+RF_WRITE_FAULT_FILE := 5
+RF_WRITE_FAULT_TEXT := write clock of file $(RF_WRITE_FAULT_FILE) rose with no write of the file
+RF_WRITE_FAULT_LINE := assign file_write[FILE]     = (FILE == $(RF_WRITE_FAULT_FILE)) ? 1'b1 : access_hit || write_hit;
+
+.PHONY: rf-write-enable-fault
+rf-write-enable-fault: $(RF_SRC)/done tb/ctn_slice_rf_tb.sv
+	@rm -rf $(RF_WRITE_FAULT_DIR) $(RF_WRITE_FAULT_SRC) && mkdir -p $(RF_WRITE_FAULT_DIR)
+	cp -r $(RF_SRC) $(RF_WRITE_FAULT_SRC)
+	sed -i "s/^\( *\)assign file_write\[FILE\] *= access_hit || write_hit;/\1$(RF_WRITE_FAULT_LINE)/" \
+	  $(RF_WRITE_FAULT_SRC)/rtl/stat_banks.sv
+	grep -qF "$(RF_WRITE_FAULT_LINE)" $(RF_WRITE_FAULT_SRC)/rtl/stat_banks.sv
+	$(call rf_bench_list,$(RF_SRC)/rtl,$(RF_WRITE_FAULT_DIR)/good.f)
+	$(call rf_bench_list,$(RF_WRITE_FAULT_SRC)/rtl,$(RF_WRITE_FAULT_DIR)/faulty.f)
+	$(call rf_fault_run,$(RF_WRITE_FAULT_DIR),files)
+	$(call rf_fault_run,$(RF_WRITE_FAULT_DIR),back_to_back)
+	$(call rf_fault_run,$(RF_WRITE_FAULT_DIR),lanes)
+	$(call rf_fault_judge,$(RF_WRITE_FAULT_DIR),$(RF_WRITE_FAULT_TEXT))
+	@echo "the write clock check failed on the stuck write enable of file $(RF_WRITE_FAULT_FILE) only"
+
+# ----------------------------------------------------------------------------
+# Clock checks on the routed slice
+# ----------------------------------------------------------------------------
+# The bench's three runs on the slice's final netlist. The bench's cell
+# models hold only the few cells that the RTL names, so the kit's models are
+# read instead. They are RVT only, and LVT and SLVT cells share their
+# function, so the netlist is copied with every cell named RVT. The flat netlist keeps each
+# macro's u_bank<N> in an escaped name, where the watchers read the file
+# number. A copy whose file 5 takes the slice clock on its wclk pin must fail
+# with the write clock message.
+RF_WATCH_DIR        := $(RF_DIR)/clock_watch_netlist
+RF_WATCH_NETLIST    := $(RF_SLICE_DIR)/final.v
+RF_WATCH_FAULT_FILE := 5
+RF_WATCH_FAULT_TEXT := write clock of file $(RF_WATCH_FAULT_FILE) rose with no write of the file
+RF_WATCH_CELLS      := $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+# $(call rf_watch_list,NETLIST,LIST)
+define rf_watch_list
+	@{ echo $(RF_SRC)/rtl/ctn_pkg.sv; for file in $(RF_WATCH_CELLS); do echo $$file; done; \
+	   echo tb/models/fakeregfile_128x64.v; echo $(1); echo tb/ctn_slice_rf_tb.sv; } > $(2)
+endef
+
+.PHONY: rf-clock-watch-netlist
+rf-clock-watch-netlist: $(RF_SLICE_DIR)/final.def $(RF_SRC)/done tb/ctn_slice_rf_tb.sv
+	@test -f $(RF_WATCH_NETLIST) || { echo "no slice netlist $(RF_WATCH_NETLIST)"; exit 1; }
+	@for file in $(RF_WATCH_CELLS); do test -f $$file || { echo "no cell models $$file"; exit 1; }; done
+	@rm -rf $(RF_WATCH_DIR) && mkdir -p $(RF_WATCH_DIR)
+	sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' $(RF_WATCH_NETLIST) > $(RF_WATCH_DIR)/netlist.v
+	sed '/u_bank$(RF_WATCH_FAULT_FILE)\.u_macro /,/;/ s/\.wclk([^)]*)/.wclk(clk)/' $(RF_WATCH_DIR)/netlist.v \
+	  > $(RF_WATCH_DIR)/faulty.v
+	test "$$(diff $(RF_WATCH_DIR)/netlist.v $(RF_WATCH_DIR)/faulty.v | grep -c '^> *\.wclk(clk)')" = 1
+	$(call rf_watch_list,$(RF_WATCH_DIR)/netlist.v,$(RF_WATCH_DIR)/good.f)
+	$(call rf_watch_list,$(RF_WATCH_DIR)/faulty.v,$(RF_WATCH_DIR)/faulty.f)
+	$(call rf_netlist_sim,$(RF_WATCH_DIR)/good.f,ctn_slice_rf_tb,$(RF_WATCH_DIR)/good_files.log,+test=files +period_ns=0.8889)
+	$(call rf_netlist_sim,$(RF_WATCH_DIR)/good.f,ctn_slice_rf_tb,$(RF_WATCH_DIR)/good_back_to_back.log,+test=back_to_back +period_ns=0.8889)
+	$(call rf_netlist_sim,$(RF_WATCH_DIR)/good.f,ctn_slice_rf_tb,$(RF_WATCH_DIR)/good_lanes.log,+test=lanes +period_ns=0.8889)
+	$(call rf_netlist_sim,$(RF_WATCH_DIR)/faulty.f,ctn_slice_rf_tb,$(RF_WATCH_DIR)/faulty_files.log,+test=files +period_ns=0.8889)
+	@for test in $(RF_BENCH_TESTS); do \
+	  log=$(RF_WATCH_DIR)/good_$$test.log; \
+	  test "$$(cat $$log.status)" = 0 || { echo "FAIL $$log: exit $$(cat $$log.status)"; exit 1; }; \
+	  test "$$(grep -v '^\[' $$log | tail -1)" = "BENCH PASS" || { echo "FAIL $$log: no BENCH PASS"; exit 1; }; \
+	  grep -qx 'read and write clocks of 16 register files watched' $$log \
+	    || { echo "FAIL $$log: not every register file watched"; exit 1; }; \
+	  grep -qx "$$test: read and write clocks of 16 of 16 register files rose" $$log \
+	    || { echo "FAIL $$log: a register file clock never rose"; exit 1; }; \
+	  grep "^$$test: .* clock edges" $$log; \
+	done
+	@log=$(RF_WATCH_DIR)/faulty_files.log; \
+	  test "$$(cat $$log.status)" != 0 || { echo "FAIL $$log: passed"; exit 1; }; \
+	  grep -m1 -F '$(RF_WATCH_FAULT_TEXT)' $$log || { echo "FAIL $$log: no write clock message"; exit 1; }
+	@echo "PASS the clock checks on $(RF_WATCH_NETLIST), 16 register files watched for both clocks"

@@ -253,8 +253,8 @@ netlist and SPEF of releases 1.0 to 1.2 (32 files) were identical to those
 built before the derivative's shared settings were added, and the
 derivative's eight files to those of its recorded runs.
 
-8. Read clock check
-===================
+8. Read and write clock checks
+==============================
 
 The survivor "read enable of one file stuck high" changes no port, but
 the specification (section 18.3) clocks a file's read port only in a
@@ -291,7 +291,54 @@ compare in ``read_hit`` stuck at 1) is now caught by the ``lanes`` run. The
 one survivor is a lane stage clock gate held open (``valid[9]`` stuck at 1
 at the gate of stage 10), which changes no port and which this check does
 not watch. A release run counts the top bench alone, so there the read
-enable survivor stays, as section 6 gives. The check covers read clocks
-only; write clocks are not watched. The bench runs on the RTL in sign-off's
-mutant runs; sign-off's gate-level runs use the top bench only, so the
-check's run on the routed netlist rests on one run outside sign-off.
+enable survivor stays, as section 6 gives. The bench runs on the RTL in
+sign-off's mutant runs, and sign-off's gate-level runs use the top bench
+only.
+
+The watcher now counts the edges of each file's ``wclk`` pin as well. The
+bench expects one edge at the end of the cycle in which an accepted access
+write reaches its file from the access write register, a cycle after the
+request, and one at the end of each lane write-back, 11 cycles after the
+sample. A clipped sample keeps its entry and writes nothing. Any other edge
+fails the run, as does a file whose read or write clock never rose. The
+write cycles are derived from the ports and the bench's own lane model,
+not from the RTL's enables.
+
+``make rf-write-enable-fault`` runs the three runs on the sources and on a
+copy with file 5's write enable (``file_write``, which also enables the
+file's write clock gate) stuck at 1. Each faulty run stops at cycle 10:
+
+.. code-block:: text
+
+   ERROR cycle 10: write clock of file 5 rose with no write of the file
+
+That copy also writes file 5 in every cycle, which the data checks would
+catch later. A copy with the enable of the write clock gate in
+``regfile_128x64.sv`` tied to 1 clocks all 16 write ports and changes no
+port. It passed the three runs of the bench without the write check, and
+each run fails at cycle 10 with it.
+
+``make rf-clock-watch-netlist`` runs the three runs on the routed slice
+netlist (``final.v``). The bench's cell models cover only the cells that
+the RTL names, so the kit's models are read instead, with every cell taken
+as RVT. The watchers find all 16 files because the flat netlist keeps
+``u_bank<N>`` in each macro's escaped name. The check passes only on exit
+status 0, BENCH PASS, all 16 files watched and both clocks of every file
+seen to rise. A copy of the netlist whose file 5 takes the slice clock on
+its ``wclk`` pin fails at cycle 10 with the write clock message. Both
+targets are prerequisites of ``make rf-checks``, and each took less than 3 s.
+
+The table below gives the edges checked in each run. The sources and the
+routed netlist gave the same counts, with no misplaced edge.
+
+=============  ==========  ===========  ================
+Run            Read edges  Write edges  Lane write-backs
+=============  ==========  ===========  ================
+files          41,136      8,368        0
+back_to_back   11,112      8,728        0
+lanes          12,395      4,925        2,874
+=============  ==========  ===========  ================
+
+The ``lanes`` run's 2,874 write-backs are its 4,200 lane samples less the
+1,326 clipped. The mutant run above, repeated with both checks, again
+caught 29 of 30 and 20 of 20, with the same lane stage gate surviving.

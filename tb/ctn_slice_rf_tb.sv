@@ -3,9 +3,9 @@
 // ============================================================================
 
 // ============================================================================
-// Read clock edges of the register files
+// Port clock edges of the register files
 // ============================================================================
-package rf_read_watch_pkg;
+package rf_clock_watch_pkg;
 
   import ctn_pkg::*;
 
@@ -13,7 +13,8 @@ package rf_read_watch_pkg;
 
   // Explicit starting values, because the simulators fill the others at random
   bit    watched       [FILES] = '{default: 1'b0};
-  int    edges         [FILES] = '{default: 0};
+  int    read_edges    [FILES] = '{default: 0};
+  int    write_edges   [FILES] = '{default: 0};
   int    watchers            = 0;
   string unplaced            = "";
 
@@ -35,11 +36,12 @@ package rf_read_watch_pkg;
 
 endpackage
 
-module rf_read_watch (
-  input wire rclk
+module rf_clock_watch (
+  input wire rclk,
+  input wire wclk
 );
 
-  import rf_read_watch_pkg::*;
+  import rf_clock_watch_pkg::*;
 
   int file = -1;
 
@@ -59,7 +61,13 @@ module rf_read_watch (
 
   always @(posedge rclk) begin
     if (file >= 0) begin
-      edges[file]++;
+      read_edges[file]++;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (file >= 0) begin
+      write_edges[file]++;
     end
   end
 
@@ -537,10 +545,11 @@ module ctn_slice_rf_tb;
   // next cycle sees. A file is clocked in no other cycle.
   localparam int READ_CLOCK_DELAY = 2;
 
-  bind fakeregfile_128x64 rf_read_watch u_read_watch (.rclk(rclk));
+  bind fakeregfile_128x64 rf_clock_watch u_clock_watch (.rclk(rclk), .wclk(wclk));
 
   logic [FILE_COUNT-1:0] read_expected     [READ_CLOCK_DELAY + 1];
   int                    read_edges_seen   [FILE_COUNT];
+  int                    read_file_edges   [FILE_COUNT] = '{default: 0};
   int                    read_clock_edges  = 0;
   int                    read_clock_misses = 0;
 
@@ -553,7 +562,7 @@ module ctn_slice_rf_tb;
       read_expected[slot] = '0;
     end
     for (int file = 0; file < FILE_COUNT; file++) begin
-      read_edges_seen[file] = rf_read_watch_pkg::edges[file];
+      read_edges_seen[file] = rf_clock_watch_pkg::read_edges[file];
     end
   endfunction
 
@@ -562,9 +571,10 @@ module ctn_slice_rf_tb;
     slot = cycle % (READ_CLOCK_DELAY + 1);
     for (int file = 0; file < FILE_COUNT; file++) begin
       int edges;
-      edges = rf_read_watch_pkg::edges[file] - read_edges_seen[file];
-      read_edges_seen[file] = rf_read_watch_pkg::edges[file];
+      edges = rf_clock_watch_pkg::read_edges[file] - read_edges_seen[file];
+      read_edges_seen[file] = rf_clock_watch_pkg::read_edges[file];
       read_clock_edges += edges;
+      read_file_edges[file] += edges;
       if (edges != 0 && !read_expected[slot][file]) begin
         read_clock_misses++;
         report_error($sformatf("read clock of file %0d rose with no read of the file", file));
@@ -579,21 +589,86 @@ module ctn_slice_rf_tb;
     read_expected[slot] = '0;
   endfunction
 
-  // Where the bind reaches no macro, as in a netlist that renames the
-  // register file, the check cannot look, so the run fails.
-  task automatic require_read_watch();
-    if (rf_read_watch_pkg::watchers != FILE_COUNT) begin
-      bench_fail($sformatf("read clocks of %0d register files found, expected %0d",
-                           rf_read_watch_pkg::watchers, FILE_COUNT));
-    end
-    if (rf_read_watch_pkg::unplaced != "") begin
-      bench_fail($sformatf("no file number or a repeated one in %s", rf_read_watch_pkg::unplaced));
-    end
-    for (int file = 0; file < FILE_COUNT; file++) begin
-      if (!rf_read_watch_pkg::watched[file]) begin
-        bench_fail($sformatf("read clock of file %0d is not watched", file));
+  // ==========================================================================
+  // Write clocks of the register files
+  // ==========================================================================
+  // An accepted access write passes the access write register and writes
+  // its file in the cycle after the request. A lane writes the entry of its
+  // sample back WRITE_BACK cycles after the sample, unless the late change
+  // keeps a clipped entry. The file's wclk rises once at the end of the
+  // write cycle, and in no other cycle.
+  localparam int ACCESS_WRITE_DELAY = 2;
+  localparam int LANE_WRITE_DELAY   = WRITE_BACK + 1;
+
+  logic [FILE_COUNT-1:0] write_expected     [LANE_WRITE_DELAY + 1];
+  int                    write_edges_seen   [FILE_COUNT];
+  int                    write_file_edges   [FILE_COUNT] = '{default: 0};
+  int                    write_clock_edges  = 0;
+  int                    write_clock_misses = 0;
+  int                    lane_writes        = 0;
+
+  function automatic void expect_write(int file, int delay);
+    write_expected[(cycle + delay) % (LANE_WRITE_DELAY + 1)][file] = 1'b1;
+  endfunction
+
+  // Clip flags from the bench's lane model of the sample just taken
+  function automatic void expect_write_back(logic [LANES-1:0] clipped);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!(late_change && clipped[lane])) begin
+        expect_write(LANE_FILES * lane + int'(in_entry) % LANE_FILES, LANE_WRITE_DELAY);
+        lane_writes++;
       end
     end
+  endfunction
+
+  function automatic void clear_write_clocks();
+    for (int slot = 0; slot <= LANE_WRITE_DELAY; slot++) begin
+      write_expected[slot] = '0;
+    end
+    for (int file = 0; file < FILE_COUNT; file++) begin
+      write_edges_seen[file] = rf_clock_watch_pkg::write_edges[file];
+    end
+  endfunction
+
+  function automatic void check_write_clocks();
+    int slot;
+    slot = cycle % (LANE_WRITE_DELAY + 1);
+    for (int file = 0; file < FILE_COUNT; file++) begin
+      int edges;
+      edges = rf_clock_watch_pkg::write_edges[file] - write_edges_seen[file];
+      write_edges_seen[file] = rf_clock_watch_pkg::write_edges[file];
+      write_clock_edges += edges;
+      write_file_edges[file] += edges;
+      if (edges != 0 && !write_expected[slot][file]) begin
+        write_clock_misses++;
+        report_error($sformatf("write clock of file %0d rose with no write of the file", file));
+      end else if (edges == 0 && write_expected[slot][file]) begin
+        write_clock_misses++;
+        report_error($sformatf("write clock of file %0d did not rise for a write of the file", file));
+      end else if (edges > 1) begin
+        write_clock_misses++;
+        report_error($sformatf("write clock of file %0d rose %0d times in one cycle", file, edges));
+      end
+    end
+    write_expected[slot] = '0;
+  endfunction
+
+  // Where the bind reaches no macro, as in a netlist that renames the
+  // register file, the checks cannot look, so the run fails.
+  task automatic require_clock_watch();
+    if (rf_clock_watch_pkg::watchers != FILE_COUNT) begin
+      bench_fail($sformatf("clocks of %0d register files found, expected %0d",
+                           rf_clock_watch_pkg::watchers, FILE_COUNT));
+    end
+    if (rf_clock_watch_pkg::unplaced != "") begin
+      bench_fail($sformatf("no file number or a repeated one in %s", rf_clock_watch_pkg::unplaced));
+    end
+    for (int file = 0; file < FILE_COUNT; file++) begin
+      if (!rf_clock_watch_pkg::watched[file]) begin
+        bench_fail($sformatf("clocks of file %0d are not watched", file));
+      end
+    end
+    $display("read and write clocks of %0d register files watched", FILE_COUNT);
   endtask
 
   always @(negedge clk) begin
@@ -619,14 +694,18 @@ module ctn_slice_rf_tb;
                                rdata_model));
       end
 
-      // Read clocks due in this cycle
+      // Port clocks due in this cycle
       check_read_clocks();
+      check_write_clocks();
 
       // New request and new sample
       if (st_req === 1'b1) begin
         issue_access(run_registered);
         if (!st_write && !run_registered) begin
           expect_read(file_of(int'(st_addr)));
+        end
+        if (st_write && !run_registered) begin
+          expect_write(file_of(int'(st_addr)), ACCESS_WRITE_DELAY);
         end
       end else if (st_req !== 1'b0) begin
         bench_fail("unknown on st_req");
@@ -643,9 +722,11 @@ module ctn_slice_rf_tb;
         for (int lane = 0; lane < LANES; lane++) begin
           expect_read(LANE_FILES * lane + int'(in_entry) % LANE_FILES);
         end
+        expect_write_back(lane_out[(cycle + LANE_LATENCY) % (LANE_LATENCY + 1)].clip);
       end
     end else begin
       clear_read_clocks();
+      clear_write_clocks();
     end
 
     rst_n_last     = rst_n;
@@ -692,7 +773,7 @@ module ctn_slice_rf_tb;
     wait_cycles(8);
     rst_n = 1'b1;
     next_cycle();
-    require_read_watch();
+    require_clock_watch();
     armed = 1'b1;
     wait_cycles(2);
   endtask
@@ -1014,6 +1095,8 @@ module ctn_slice_rf_tb;
   // ==========================================================================
   // Main sequence
   // ==========================================================================
+  int clocked_files;
+
   initial begin
     rst_n     = 1'b0;
     in_valid  = 1'b0;
@@ -1065,6 +1148,21 @@ module ctn_slice_rf_tb;
     require(read_clock_edges == taken_reads + LANES * samples,
             $sformatf("%0d read clock edges for %0d reads and %0d samples", read_clock_edges, taken_reads,
                       samples));
+    $display("%s: %0d register file write clock edges, %0d out of place, %0d lane write-backs", test_name,
+             write_clock_edges, write_clock_misses, lane_writes);
+    require(write_clock_edges == taken_writes + lane_writes,
+            $sformatf("%0d write clock edges for %0d writes and %0d write-backs", write_clock_edges,
+                      taken_writes, lane_writes));
+
+    // Every file's clocks must have been seen to rise
+    clocked_files = 0;
+    for (int file = 0; file < FILE_COUNT; file++) begin
+      require(read_file_edges[file] != 0, $sformatf("read clock of file %0d never rose", file));
+      require(write_file_edges[file] != 0, $sformatf("write clock of file %0d never rose", file));
+      clocked_files += read_file_edges[file] != 0 && write_file_edges[file] != 0;
+    end
+    $display("%s: read and write clocks of %0d of %0d register files rose", test_name, clocked_files,
+             FILE_COUNT);
     if (error_count != 0) begin
       bench_fail($sformatf("%0d errors", error_count));
     end
