@@ -529,13 +529,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--limits", help="limits file of the level, default signoff/LEVEL.limits.toml")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(kit, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += arguments.lef or os.environ.get("MACRO_LEFS", "").split()
     config = settings.level(arguments.level)
-    with open(os.path.join(ROOT, "signoff", f"{arguments.level}.limits.toml"), "rb") as handle:
+    limits_file = arguments.limits or os.path.join(ROOT, "signoff", f"{arguments.level}.limits.toml")
+    with open(limits_file, "rb") as handle:
         limits = tomllib.load(handle)
 
     cells = read_lef(lefs)
