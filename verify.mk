@@ -67,7 +67,8 @@ define signoff_release
 	exit $$status
 endef
 
-.PHONY: signoff-run-closed signoff-run-eco signoff-run-compact signoff-run-1250 signoff-run-rf signoff-run-metal
+.PHONY: signoff-run-closed signoff-run-eco signoff-run-compact signoff-run-1250 signoff-run-rf signoff-run-metal \
+  signoff-run-lp
 signoff-run-closed:
 	$(call signoff_release,ctn_slice,tobago_ctn,checks)
 signoff-run-eco:
@@ -80,14 +81,17 @@ signoff-run-rf:
 	$(call signoff_release,ctn_slice_rf,tobago_ctn_rf,rf-checks)
 signoff-run-metal:
 	$(call signoff_release,ctn_slice_metal,tobago_ctn_metal,metal-checks)
+signoff-run-lp: signoff-lp-runs
 
 # Release 1.0 and the late change, the compact derivative, the speed grade,
-# the register-file derivative and the statistics hold. Every layout and
-# hand-off set is built first, one at a time; the releases are then signed
-# off side by side, SIGNOFF_GROUPS at a time with SIGNOFF_GROUP_JOBS each.
-SIGNOFF_GROUPS     ?= 6
-SIGNOFF_GROUP_JOBS ?= 3
+# the register-file derivative, the statistics hold and the power recovery.
+# Every layout and hand-off set is built first, one at a time; the releases
+# are then signed off side by side, SIGNOFF_GROUPS at a time with
+# SIGNOFF_GROUP_JOBS each.
+SIGNOFF_GROUPS     ?= 7
+SIGNOFF_GROUP_JOBS ?= 2
 
-signoff: handoff compact-handoff speed-handoff rf-handoff metal-handoff
+signoff: handoff compact-handoff speed-handoff rf-handoff metal-handoff lp-handoff
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_GROUPS) SIGNOFF_JOBS=$(SIGNOFF_GROUP_JOBS) \
-	  signoff-run-closed signoff-run-eco signoff-run-compact signoff-run-1250 signoff-run-rf signoff-run-metal
+	  signoff-run-closed signoff-run-eco signoff-run-compact signoff-run-1250 signoff-run-rf signoff-run-metal \
+	  signoff-run-lp

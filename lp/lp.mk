@@ -241,15 +241,23 @@ lp-checks: lp lp-equivalence lp-power-faults lp-clock-watch-netlist lp-clock-wat
 # Sign-off of the release
 # ----------------------------------------------------------------------------
 # The window's runs of both levels, the whole runs' power, the baseline in
-# the same window and the savings against their targets.
-.PHONY: signoff-lp signoff-lp-runs
-signoff-lp-runs:
+# the same window and the savings against their targets. Each slice run
+# comes before the top run that counts its power, and the three chains run
+# side by side.
+.PHONY: signoff-lp signoff-lp-runs signoff-lp-window signoff-lp-whole
+signoff-lp-window:
 	@status=0; \
 	$(SIGNOFF) run signoff/ctn_slice_lp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/tobago_ctn_lp.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/ctn_slice_lp_run.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/tobago_ctn_lp_run.toml --only power -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory lp-baseline || status=1; \
+	exit $$status
+
+signoff-lp-whole:
+	$(SIGNOFF) run signoff/ctn_slice_lp_run.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tobago_ctn_lp_run.toml --only power -j $(SIGNOFF_JOBS)
+
+signoff-lp-runs:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-lp-window signoff-lp-whole lp-baseline || status=1; \
 	$(MAKE) --no-print-directory lp-power || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
 	exit $$status
@@ -299,13 +307,13 @@ lp-handoff: lp-checks $(LP_TOP_DIR)/views/done doc/slice_pins.rst \
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-# The lock and design of both configurations, and the patched bench on the
-# release's RTL.
+# The lock and design of both configurations, and the patched benches on
+# the release's RTL.
 .PHONY: ci-lp
-ci-lp: lp-src
+ci-lp: lp-src lp-bench
 	$(SIGNOFF) run signoff/ctn_slice_lp.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_ROOT)/signoff/ci_ctn_slice_lp
-	$(SIGNOFF) run signoff/tobago_ctn_lp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/tobago_ctn_lp.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_ROOT)/signoff/ci_tobago_ctn_lp
 
 ci: ci-lp
@@ -385,3 +393,42 @@ runs/tobago_ctn_lp_gates.png: $(LP_TOP_DIR)/final.def $(LP_SLICE_DIR)/views/done
 
 .PHONY: lp-pictures
 lp-pictures: runs/ctn_slice_lp_gates.png runs/tobago_ctn_lp_gates.png
+
+# ----------------------------------------------------------------------------
+# Benches on the release's RTL
+# ----------------------------------------------------------------------------
+# Every run of the design's top bench and of the slice bench, judged as
+# tb/run.sh judges them: exit status 0, no BENCH FAIL, and BENCH PASS as the
+# last line of the bench's own.
+include tools/lp_bench.mk
+
+LP_BENCH_DIR   := $(LP_DIR)/bench
+LP_SLICE_TESTS := access running reset vectors
+
+# $(call lp_judge,LOG)
+define lp_judge
+test "$$(cat $(1).status)" = 0 && ! grep -q 'BENCH FAIL' $(1) \
+  && test "$$(grep -v '^\[' $(1) | tail -n 1)" = "BENCH PASS" || { echo "FAIL $(1)"; tail -5 $(1); exit 1; }
+endef
+
+.PHONY: lp-bench
+lp-bench: $(LP_SRC)/done
+	@rm -rf $(LP_BENCH_DIR) && mkdir -p $(LP_BENCH_DIR)
+	@sed 's|^|$(LP_SRC)/|' $(LP_SRC)/tb/tobago_ctn_tb.f > $(LP_BENCH_DIR)/top.f
+	@{ $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(LP_SRC)/designs/ctn_slice.json"))["files"]))'; \
+	   echo tb/models/fakeram_256x64.v; echo tb/models/asap7_cells.v; echo tb/ctn_slice_tb.sv; } \
+	  | sed 's|^$(LP_SRC)/||; s|^|$(LP_SRC)/|' > $(LP_BENCH_DIR)/slice.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(LP_SRC)/design.json"))["bench"]["plusargs"]))' \
+	  > $(LP_BENCH_DIR)/top_runs.txt
+	@while read -r plusargs; do \
+	  test=$${plusargs%% *}; test=$${test#+test=}; log=$(LP_BENCH_DIR)/top_$$test.log; \
+	  CHECK_THREADS=$(CHECK_THREADS) $(LP_SIM) $(LP_BENCH_DIR)/top.f tobago_ctn_tb $$log \
+	    -DCASES_DIR='"$(LP_SRC)/tests/cases"' $$plusargs; \
+	  $(call lp_judge,$$log); echo "PASS top bench $$plusargs"; \
+	done < $(LP_BENCH_DIR)/top_runs.txt
+	@for test in $(LP_SLICE_TESTS); do \
+	  log=$(LP_BENCH_DIR)/slice_$$test.log; \
+	  CHECK_THREADS=$(CHECK_THREADS) $(LP_SIM) $(LP_BENCH_DIR)/slice.f ctn_slice_tb $$log \
+	    -DCASES_DIR='"$(LP_SRC)/tests/cases"' +test=$$test; \
+	  $(call lp_judge,$$log); echo "PASS slice bench $$test"; \
+	done

@@ -55,6 +55,38 @@ ctn_slice_eco,setup_slack_ns,0.027168
 ctn_slice_eco,synth_cells,10657
 ctn_slice_eco,timed_endpoints,11450
 ctn_slice_eco,wire_length_um,112528
+ctn_slice_lp,bench_cycles,19535
+ctn_slice_lp,bench_samples_per_cycle,8
+ctn_slice_lp,bench_window_end_ns,200311
+ctn_slice_lp,bench_window_start_ns,193028
+ctn_slice_lp,cell_area_um2,1982.24
+ctn_slice_lp,core_area_um2,5694.77
+ctn_slice_lp,die_area_um2,13225.1
+ctn_slice_lp,excepted_endpoints,0
+ctn_slice_lp,exceptions,4
+ctn_slice_lp,hold_slack_ns,0.010264
+ctn_slice_lp,period_ns,0.8889
+ctn_slice_lp,power_mw,57.0565
+ctn_slice_lp,setup_slack_ns,0.041453
+ctn_slice_lp,synth_cells,10659
+ctn_slice_lp,timed_endpoints,11482
+ctn_slice_lp,wire_length_um,110718
+ctn_slice_lp_base,bench_cycles,19535
+ctn_slice_lp_base,bench_samples_per_cycle,8
+ctn_slice_lp_base,bench_window_end_ns,200311
+ctn_slice_lp_base,bench_window_start_ns,193028
+ctn_slice_lp_base,cell_area_um2,1999.87
+ctn_slice_lp_base,core_area_um2,5694.77
+ctn_slice_lp_base,die_area_um2,13225.1
+ctn_slice_lp_base,excepted_endpoints,0
+ctn_slice_lp_base,exceptions,4
+ctn_slice_lp_base,hold_slack_ns,0.010078
+ctn_slice_lp_base,period_ns,0.8889
+ctn_slice_lp_base,power_mw,69.4415
+ctn_slice_lp_base,setup_slack_ns,0.027147
+ctn_slice_lp_base,synth_cells,10713
+ctn_slice_lp_base,timed_endpoints,11450
+ctn_slice_lp_base,wire_length_um,112842
 ctn_slice_metal,bench_cycles,19535
 ctn_slice_metal,bench_samples_per_cycle,8
 ctn_slice_metal,cell_area_um2,1999.87
