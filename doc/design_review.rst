@@ -24,7 +24,10 @@ the access port, the power and the floorplan were worked through with the
 kit's views of both memories. Findings 34 to 36 come from a review of the
 plan of the metal-only statistics hold (section 19), in which the spare
 wiring, the changes of ALPHA and the frozen rules were worked through on
-the released sources and records.
+the released sources and records. Findings 37 and 38 come from a review of
+the plan of the power recovery (section 20), in which streaming, statistics
+accesses, tile reads meeting writes, framing errors, each reset, scan and
+the run bit were worked through and the savings computed again.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +372,34 @@ the released sources and records.
      - sign-off's setup at SS on ``ctn_slice_metal``, with the
        ``variance_next_l7`` path's slack in the record (record "Statistics
        hold", section 3)
+   * - 37
+     - Once a macro's clock is gated, a register that takes its read data
+       one cycle late still finds the old row, because the macro has no
+       edge in between, so the macro model no longer shows the fault and
+       the bench passes. Silicon fails only where a held write reaches the
+       macro in that cycle.
+     - medium
+     - RTL assertions where the read and the load are both visible: the
+       lane's L2 read register and ``st_rdata`` each load exactly one cycle
+       after a read, and every half select and transpose load exactly one
+       cycle after its granted read (section 20.1). The locked macro models
+       stay as they are.
+     - each assertion seen to fire on a copy whose load is one cycle late
+       (``make lp-late-load-faults``), and the clock-edge check, on the RTL
+       and on both final netlists, seen to fail on an enable stuck at 1 and
+       on a lost enable (``make lp-clock-watch-faults``,
+       ``make lp-clock-watch-netlist``)
+   * - 38
+     - The saving targets compare two layouts built apart: the release is
+       synthesized, placed and repaired again, while the baseline is
+       release 1.4's edited layout, so a few percent of change in the
+       cells' power could spend the margin for reasons unrelated to the
+       gates.
+     - low
+     - The targets stay on total power. The breakdown separates the
+       macros' part from the cells', and the cells' part must not rise
+       above the baseline's at either level (section 20.2).
+     - sign-off's power check in the window on release 1.4's layouts and
+       on the release, with the macros' and the cells' parts of each in
+       the record, and ``make lp-power``, which is seen to fail on faulty
+       reports (``make lp-power-faults``)

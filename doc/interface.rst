@@ -14,6 +14,12 @@ bus follows the valid/ready rules of AXI4-Stream: a transfer takes place in
 a cycle in which both valid and ready are high, and a source never lowers
 valid or changes data while valid is high and ready is low.
 
+Every release has the ports, registers, latencies and access rules of this
+document. Release 1.5 (Tobago-CTN design specification, section 20) gates
+each macro's clock inside the design and changes no port of either level,
+no register and no cycle of any latency, with release 1.4's meaning of
+ALPHA = 0.
+
 1.1 Clocks, resets and test
 ---------------------------
 

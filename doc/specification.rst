@@ -1122,3 +1122,102 @@ Releases 1.0 to 1.3 keep the old meaning of ALPHA = 0 (section 4.4 with a
 weight of 1), and their sources, databases and sign-off are unchanged. The
 release 1.4 hand-off set shares the cell names ``ctn_slice`` and
 ``tobago_ctn`` with the others and is an alternative to them.
+
+20 Power recovery
+=================
+
+Release 1.5 is release 1.4 with every macro clock gated. Each statistics
+bank and each corner-turn macro is clocked only in the cycles in which its
+chip enable is asserted, so the macros' clock power follows their accesses
+instead of the clock. Function, cycle timing, lane and access latency,
+throughput, outlines, pins and pin order are those of release 1.4. The
+release is built again from synthesis in the configurations
+``ctn_slice_lp`` and ``tobago_ctn_lp``, from release 1.0's floorplans, and
+is signed off with release 1.0's limits.
+
+20.1 Macro clock gates
+----------------------
+
+Every macro has its own ``clock_gate`` (an ICG with ``scan_en`` as its test
+enable, so that every macro clock runs in scan shift). The table below
+gives each gate's enable, which is the macro's chip enable.
+
+==================  =====  ==================================================
+Macro               Gates  Enabled by
+==================  =====  ==================================================
+``sram_256x64``     8 a    a lane read, a write from the lane's write or hold
+                    slice  register, or an access-port read or write of the
+                           bank in that cycle
+``sram_256x256``    8      its write, or a granted quad read of its half,
+                           after the write-first rule of section 6.3
+==================  =====  ==================================================
+
+Every enable is formed from registers, as the chip enable is. The gate's
+clock arrives ahead of the macro's clock pin, so the enable has less time
+than the chip enable and is timed to the gate. Each gate stands at the row
+edge below its macro's clock pin, found through the pin's net after
+placement.
+
+A gated macro keeps its read data until it is clocked again, where an
+ungated one makes it unknown at its next edge. The registers that take read
+data (the lane's L2 read register, ``st_rdata``, and the transpose
+registers behind the half selects) therefore carry assertions that each
+loads exactly one cycle after a read of the macro that it selects.
+
+20.2 Savings
+------------
+
+The macros' Liberty gives the clock pin 1.345 pJ an edge on both edges, or
+2 x 1.345 pJ x 1.125 GHz = 3.03 mW for a macro clocked in every cycle, and
+0.129 mW of leakage. In continuous flow a bank is accessed in two cycles of
+four (one lane read and one write-back, section 5), so gating saves half of
+its clock power:
+
+  8 x 3.03 x 0.5 = 12.1 mW a slice
+
+A corner-turn half takes one write in four cycles, to one of its four
+macros, and a quad read clocks the four macros of one half once in sixteen
+cycles, so each corner-turn macro is clocked in one cycle of sixteen:
+
+  4 x 12.1 + 8 x 3.03 x 15 / 16 = 71.1 mW at the top
+
+Power is measured in steady streaming, over whole blocks 1 and 2 of the
+bench's workload (word 0 of block 1 to word 0 of block 3, the window over
+which the throughput is measured), which the bench prints in ns of
+simulation time with the first clock edge's offset. The baseline is release
+1.4's layouts in the same window with the same bench. The targets are a
+saving of total power of at least 11.0 mW a slice and 65 mW at the top.
+The release is built again while the baseline is release 1.4's edited
+layout, so the margin of about 10% holds the gates, the tree and any change
+in the cells' power from the rebuild, and the cells' part (all but the
+macros) must not rise above the baseline's at either level.
+
+20.3 Cells
+----------
+
+The cells' own power is read from the window's breakdown beside the
+baseline's. In the slice the largest part is the sequential one, and
+almost all of it is the lanes' pipeline registers, each of which takes a
+needed value in every streaming cycle. Clipped samples, whose update
+registers load without need, are rare (316 of 109,080 in the bench's
+stream run), and the registers clocked in every cycle with a constant
+value draw under 0.1 mW. The change is made in the clock part instead: the
+slice's tree is built with a looser slew aim (a load ratio of 0.9), which
+takes fewer and smaller buffers. The top's own cells keep release 1.0's
+tree settings.
+
+20.4 Timing and layout
+----------------------
+
+Release 1.0's limits apply at both levels: setup at SS with 5% OCV and
+27 ps of uncertainty, hold at FF with 8 ps, the port budgets and skew of
+section 7, flat timing of both levels, SLVT within 32% of the cells, IR
+drop within 0.75% and 2.25%, the outline goals, and clean DRC, LVS and
+routing. The scan chains are release 1.0's (4 in a slice, 24 in all).
+
+20.5 Releases
+-------------
+
+Releases 1.0 to 1.4 keep their sources, databases and sign-off. The
+release 1.5 hand-off set shares the cell names ``ctn_slice`` and
+``tobago_ctn`` with the others and is an alternative to them.
