@@ -23,3 +23,13 @@ model = ["tb/models/fakeram7_256x256.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# -----------------------------------------------------------------------------
+# Macro clock watch
+# -----------------------------------------------------------------------------
+# The top bench with every macro's clock edges counted against its accesses
+[[extra_bench]]
+top      = "tobago_ctn_tb"
+files    = ["build/lp/src/tb/tobago_ctn_tb.sv", "tb/macro_clock_watch.sv"]
+plusargs = ["+test=workload", "+test=stats", "+test=resets", "+test=framing", "+test=gaps"]
+defines  = ['CASES_DIR="build/lp/src/tests/cases"']
