@@ -91,6 +91,27 @@ $(LP_TOP_DIR)/%:   private STAGE_ENV = $(call level_env,tobago_ctn_lp)
 
 LP_LEVELS := ctn_slice_lp tobago_ctn_lp
 
+# ----------------------------------------------------------------------------
+# Views of the slice
+# ----------------------------------------------------------------------------
+# As the speed grade's and the derivative's, the views drop the slivers that
+# the pin windows leave beside a pin: the first top run of sign-off marked
+# eight beside the north slices' pins as end-of-line keep-outs on M5.
+$(LP_SLICE_DIR)/views.sha: $(LP_SLICE_DIR)/final.def FORCE
+	@$(STAMP) $@ $< $(@D)/final.spef flow/views.tcl flow/abstract.py compact/abstract_trim.py tools/flow.mk \
+	  $(call COMMON_OF,ctn_slice_lp)
+
+$(LP_SLICE_DIR)/views/done: $(LP_SLICE_DIR)/views.sha
+	@mkdir -p $(@D)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_slow,BLOCK_VIEWS=1 CORNERS=slow ABSTRACT_ARGS="$(ABSTRACT_ARGS)")
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_typical,BLOCK_VIEWS=1 CORNERS=typical)
+	$(call layout_run,flow/views.tcl,$(@D)/../final.odb,$(@D)/../views_fast,BLOCK_VIEWS=1 CORNERS=fast)
+	@$(PYTHON) flow/abstract.py $(@D)/ctn_slice_abstract.lef $(@D)/ctn_slice_windows.lef
+	@$(PYTHON) compact/abstract_trim.py $(KIT)/lef/asap7_tech_1x_201209.lef $(@D)/ctn_slice_windows.lef \
+	  $(@D)/ctn_slice.lef > $(@D)/abstract_trim.txt
+	@tail -1 $(@D)/abstract_trim.txt
+	touch $@
+
 .PHONY: lp lp-place lp-tree lp-route
 lp-place: $(foreach level,$(LP_LEVELS),$(BUILD_ROOT)/$(level)/8_detail_place.def)
 lp-tree: $(foreach level,$(LP_LEVELS),$(BUILD_ROOT)/$(level)/10_tree_repair.def)
@@ -226,8 +247,8 @@ LP_CHECKS_DIR := $(BUILD_ROOT)/checks_lp
 lp-floorplans: $(LP_SLICE_DIR)/reports/check_floorplan.txt $(LP_TOP_DIR)/reports/check_floorplan.txt
 	@cat $^
 
-lp-checks: lp lp-equivalence lp-power-faults lp-clock-watch-netlist lp-clock-watch-faults lp-late-load-faults \
-  lp-patch-mutants $(SUPPLY_POINTS)
+lp-checks: lp lp-equivalence lp-bench lp-clock-watch-rtl lp-clock-watch-netlist lp-clock-watch-ungated \
+  lp-clock-watch-faults lp-clock-watch-cases lp-late-load-faults lp-floorplans $(SUPPLY_POINTS)
 	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(LP_CHECKS_DIR) \
 	  SLICE_NETLIST=$(LP_SLICE_DIR)/final.v TOP_NETLIST=$(LP_TOP_DIR)/final.v \
 	  SLICE_DEF=$(LP_SLICE_DIR)/final.def TOP_DEF=$(LP_TOP_DIR)/final.def \
@@ -255,11 +276,15 @@ signoff-lp-whole:
 	$(SIGNOFF) run signoff/ctn_slice_lp_run.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tobago_ctn_lp_run.toml --only power -j $(SIGNOFF_JOBS)
 
+# The check of the savings and its faulty reports read the runs, and the
+# mutants of the release's lines, which take the longest, run last.
 signoff-lp-runs:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-lp-window signoff-lp-whole lp-baseline || status=1; \
 	$(MAKE) --no-print-directory lp-power || status=1; \
+	$(MAKE) --no-print-directory lp-power-faults || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
+	$(MAKE) --no-print-directory lp-patch-mutants || status=1; \
 	exit $$status
 
 signoff-lp: lp-handoff
@@ -310,7 +335,7 @@ lp-handoff: lp-checks $(LP_TOP_DIR)/views/done doc/slice_pins.rst \
 # The lock and design of both configurations, and the patched benches on
 # the release's RTL.
 .PHONY: ci-lp
-ci-lp: lp-src lp-bench
+ci-lp: lp-src lp-bench lp-clock-watch-rtl
 	$(SIGNOFF) run signoff/ctn_slice_lp.toml --only lock,design -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_ROOT)/signoff/ci_ctn_slice_lp
 	$(SIGNOFF) run signoff/tobago_ctn_lp.toml --only lock,design -j $(SIGNOFF_JOBS) \
@@ -352,7 +377,7 @@ lp-signoff-paths:
 	  MACRO_LEFS="$(METAL_TOP_LEFS)" MACRO_LIBS_SLOW="$(METAL_TOP_LIBS_SLOW)" MACRO_LIBS_FAST="$(METAL_TOP_LIBS_FAST)")
 
 # ----------------------------------------------------------------------------
-# Clock tree of the slice
+# Clock trees
 # ----------------------------------------------------------------------------
 include tools/lp_flow.mk
 
@@ -361,6 +386,12 @@ $(LP_SLICE_DIR)/9_clock_tree.sha: $(LP_SLICE_DIR)/8_detail_place.def FORCE
 
 $(LP_SLICE_DIR)/9_clock_tree.def: $(LP_SLICE_DIR)/9_clock_tree.sha
 	$(call layout_run,flow/clock_tree.tcl,$(@D)/8_detail_place.odb,$(@D)/9_clock_tree,TREE_ARGS="$(LP_SLICE_TREE_ARGS)")
+
+$(LP_TOP_DIR)/9_clock_tree.sha: $(LP_TOP_DIR)/8_detail_place.def FORCE
+	@$(STAMP) $@ $< flow/clock_tree.tcl tools/flow.mk tools/lp_flow.mk $(call COMMON_OF,tobago_ctn_lp)
+
+$(LP_TOP_DIR)/9_clock_tree.def: $(LP_TOP_DIR)/9_clock_tree.sha
+	$(call layout_run,flow/clock_tree.tcl,$(@D)/8_detail_place.odb,$(@D)/9_clock_tree,TREE_ARGS="$(LP_TOP_TREE_ARGS)")
 
 # Release 1.4's placement and tree are release 1.0's, whose databases are
 # read as they stand.
@@ -399,7 +430,8 @@ lp-pictures: runs/ctn_slice_lp_gates.png runs/tobago_ctn_lp_gates.png
 # ----------------------------------------------------------------------------
 # Every run of the design's top bench and of the slice bench, judged as
 # tb/run.sh judges them: exit status 0, no BENCH FAIL, and BENCH PASS as the
-# last line of the bench's own.
+# last line of the bench's own. The simulator reports a failed assertion and
+# goes on, so a run with such a report fails too.
 include tools/lp_bench.mk
 
 LP_BENCH_DIR   := $(LP_DIR)/bench
@@ -407,7 +439,7 @@ LP_SLICE_TESTS := access running reset vectors
 
 # $(call lp_judge,LOG)
 define lp_judge
-test "$$(cat $(1).status)" = 0 && ! grep -q 'BENCH FAIL' $(1) \
+test "$$(cat $(1).status)" = 0 && ! grep -q 'BENCH FAIL' $(1) && ! grep -qi 'assertion failed' $(1) \
   && test "$$(grep -v '^\[' $(1) | tail -n 1)" = "BENCH PASS" || { echo "FAIL $(1)"; tail -5 $(1); exit 1; }
 endef
 
@@ -432,3 +464,15 @@ lp-bench: $(LP_SRC)/done
 	    -DCASES_DIR='"$(LP_SRC)/tests/cases"' +test=$$test; \
 	  $(call lp_judge,$$log); echo "PASS slice bench $$test"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Macro clock watch, late loads and mutants
+# ----------------------------------------------------------------------------
+include tools/lp_watch.mk
+include lp/bench.mk
+include lp/faults.mk
+
+# The mutants' benches run in the four-state simulator, which compiles each
+# in seconds, where a two-state build took four minutes a mutant.
+lp-patch-mutants: LP_BENCH_HOOK := tools/poppy_bench.sh
+lp-patch-mutants: LP_ASSERT_TEXT := concurrent assertion failed

@@ -87,6 +87,22 @@ ctn_slice_lp_base,setup_slack_ns,0.027147
 ctn_slice_lp_base,synth_cells,10713
 ctn_slice_lp_base,timed_endpoints,11450
 ctn_slice_lp_base,wire_length_um,112842
+ctn_slice_lp_run,bench_cycles,19535
+ctn_slice_lp_run,bench_samples_per_cycle,8
+ctn_slice_lp_run,bench_window_end_ns,200311
+ctn_slice_lp_run,bench_window_start_ns,193028
+ctn_slice_lp_run,cell_area_um2,1982.24
+ctn_slice_lp_run,core_area_um2,5694.77
+ctn_slice_lp_run,die_area_um2,13225.1
+ctn_slice_lp_run,excepted_endpoints,0
+ctn_slice_lp_run,exceptions,4
+ctn_slice_lp_run,hold_slack_ns,0.010264
+ctn_slice_lp_run,period_ns,0.8889
+ctn_slice_lp_run,power_mw,35.0715
+ctn_slice_lp_run,setup_slack_ns,0.041453
+ctn_slice_lp_run,synth_cells,10659
+ctn_slice_lp_run,timed_endpoints,11482
+ctn_slice_lp_run,wire_length_um,110718
 ctn_slice_metal,bench_cycles,19535
 ctn_slice_metal,bench_samples_per_cycle,8
 ctn_slice_metal,cell_area_um2,1999.87
