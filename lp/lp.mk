@@ -476,3 +476,7 @@ include lp/faults.mk
 # in seconds, where a two-state build took four minutes a mutant.
 lp-patch-mutants: LP_BENCH_HOOK := tools/poppy_bench.sh
 lp-patch-mutants: LP_ASSERT_TEXT := concurrent assertion failed
+
+# The baseline and the ungated watch read release 1.4's layouts and views.
+lp-baseline: metal
+lp-clock-watch-ungated: $(METAL_SLICE)/final.def $(METAL_TOP)/final.def
