@@ -191,6 +191,23 @@ tobago_ctn_eco,setup_slack_ns,0.064152
 tobago_ctn_eco,synth_cells,8255
 tobago_ctn_eco,timed_endpoints,19790
 tobago_ctn_eco,wire_length_um,380200
+tobago_ctn_lp,bench_cycles,19535
+tobago_ctn_lp,bench_samples_per_cycle,8
+tobago_ctn_lp,bench_window_end_ns,200311
+tobago_ctn_lp,bench_window_start_ns,193028
+tobago_ctn_lp,cell_area_um2,3085.36
+tobago_ctn_lp,core_area_um2,41925.6
+tobago_ctn_lp,die_area_um2,97116.3
+tobago_ctn_lp,excepted_endpoints,16
+tobago_ctn_lp,exceptions,8
+tobago_ctn_lp,hold_slack_ns,0.012233
+tobago_ctn_lp,max_delays_ns,0.8889
+tobago_ctn_lp,period_ns,0.8889
+tobago_ctn_lp,power_mw,334.74
+tobago_ctn_lp,setup_slack_ns,0.04846
+tobago_ctn_lp,synth_cells,8254
+tobago_ctn_lp,timed_endpoints,19806
+tobago_ctn_lp,wire_length_um,385463
 tobago_ctn_metal,bench_cycles,19535
 tobago_ctn_metal,bench_samples_per_cycle,8
 tobago_ctn_metal,cell_area_um2,3258.95
