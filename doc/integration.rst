@@ -239,3 +239,38 @@ budgets, which are release 1.0's (doc/slice_pins.rst). The set shares the
 cell names ``ctn_slice`` and ``tobago_ctn`` with the sets of releases 1.0
 to 1.3 and is an alternative to them. As in section 7, only one set may be
 loaded, and each view must be named by its path.
+
+11 Power recovery
+=================
+
+Release 1.5 is release 1.4 with every macro clock gated (Tobago-CTN design
+specification, section 20). Its ports, registers, latencies, access rules,
+clocks, pin order, budgets, supply pins and feed points are those of
+sections 1 to 6, and software sees no change from release 1.4. Both levels
+are laid out again, so the databases, netlists and parasitics are the
+release's own, and only the outlines, pins and pin order stay release
+1.0's.
+
+Power is stated for steady streaming, over blocks 1 and 2 of the bench's
+workload (7,282.7 ns), and for the whole workload run, which also holds
+the preload of every statistics entry and idle time. The table below gives
+both, beside release 1.4's at the same activity.
+
+===========================  ===========  ===========  ===========  ===========
+Figure                       Slice, 1.4   Slice, 1.5   Top, 1.4     Top, 1.5
+===========================  ===========  ===========  ===========  ===========
+Streaming window             69.4 mW      57.1 mW      407.4 mW     334.7 mW
+Whole workload run           58.8 mW      35.1 mW      360.0 mW     240.8 mW
+===========================  ===========  ===========  ===========  ===========
+
+Every figure that touches a macro rests on the SRAMs' typical-only views
+and their stated power (4 mW a statistics bank, 12 mW a corner-turn
+macro), so all of them are estimates.
+
+``make lp-handoff`` builds the release's hand-off set in
+``build/handoff_lp``, with the files of section 6 for each level, the flat
+timing reports, and the slice's pin order and budgets, which are release
+1.0's (doc/slice_pins.rst). The set shares the cell names ``ctn_slice`` and
+``tobago_ctn`` with the sets of releases 1.0 to 1.4 and is an alternative
+to them. As in section 7, only one set may be loaded, and each view must be
+named by its path.

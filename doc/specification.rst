@@ -1201,17 +1201,17 @@ almost all of it is the lanes' pipeline registers, each of which takes a
 needed value in every streaming cycle. Clipped samples, whose update
 registers load without need, are rare (316 of 109,080 in the bench's
 stream run), and the registers clocked in every cycle with a constant
-value draw under 0.1 mW. The change is made in the clock part instead: the
-slice's tree is built with a looser slew aim (a load ratio of 0.9), which
-takes fewer and smaller buffers. The top's own cells keep release 1.0's
-tree settings.
+value draw under 0.1 mW. The change is made in the clock part instead:
+both levels' trees are built with a looser slew aim (a load ratio of 0.9
+for the default 0.6), which takes fewer and smaller buffers. The edges at
+the registers stay within the slew limits of Liberty and the constraints.
 
 20.4 Timing and layout
 ----------------------
 
 Release 1.0's limits apply at both levels: setup at SS with 5% OCV and
 27 ps of uncertainty, hold at FF with 8 ps, the port budgets and skew of
-section 7, flat timing of both levels, SLVT within 32% of the cells, IR
+section 14, flat timing of both levels, SLVT within 32% of the cells, IR
 drop within 0.75% and 2.25%, the outline goals, and clean DRC, LVS and
 routing. The scan chains are release 1.0's (4 in a slice, 24 in all).
 

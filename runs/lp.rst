@@ -149,3 +149,84 @@ read data in the slice, and 12 to 14 ps after them at the top, where the
 gate's own delay comes on top of the tree. That is early enough for the
 loops, which keep 105 ps (half select) to 367 ps (corner-turn read) of
 setup at the top and 168 to 218 ps in the slice once routed.
+
+3. Power in the window
+======================
+
+Sign-off's power check counts activity in the window that the bench
+prints, from word 0 of block 1 to word 0 of block 3 of the workload
+(193,028.126 to 200,310.814 ns, 7,282.7 ns, with the first clock edge at
+0.445 ns). The baseline is release 1.4's layouts by the same check and
+bench (``signoff/ctn_slice_lp_base.toml``, ``signoff/tobago_ctn_lp_base.toml``,
+``make lp-baseline``). ``make lp-power`` reads both reports of each level.
+The table below gives its output for the whole sign-off runs of the
+release (figures in mW).
+
+========================  ===========  ==========  ======  ===========  ==========  ======
+Part                      Slice, 1.4   Slice, 1.5  Saving  Top, 1.4     Top, 1.5    Saving
+========================  ===========  ==========  ======  ===========  ==========  ======
+Total                     69.442       57.056      12.385  407.435      334.740     72.695
+Macros (with the slices   57.562       45.463      12.100  399.081      326.823     72.258
+at the top)
+Macros' Liberty part      25.562       13.463      12.100  25.315       2.597       22.718
+(instances.tsv)
+Cells                     11.879       11.594      0.285   8.353        7.916       0.437
+Clock                     2.111        1.802       0.309   1.729        1.341       0.388
+Sequential                4.976        5.040       -0.064  2.208        2.203       0.006
+Combinational             4.792        4.752       0.040   4.416        4.373       0.043
+Internal                  31.364       19.106      12.258  28.804       5.761       23.043
+Switching                 5.034        4.905       0.130   3.779        3.675       0.104
+Leakage                   1.043        1.046       -0.003  1.086        1.078       0.008
+========================  ===========  ==========  ======  ===========  ==========  ======
+
+The macro clocks were derived to save 12.1 mW a slice and 71.1 mW at the
+top (specification, section 20.2). The slice's banks saved 12.100 mW, and
+the top's eight corner-turn macros 22.718 mW against the derived 22.7 mW
+(8 x 3.03 x 15 / 16), so the top's macro part saved 22.718 + 4 x 12.385 =
+72.26 mW. Both targets hold: 12.39 mW against 11.0 mW a slice and 72.70 mW
+against 65 mW at the top, and the cells' part fell at both levels.
+``make lp-power-faults`` shows the check failing on a slice report raised
+by 1.5 mW, on one whose cells are raised by 0.5 mW, and on one without the
+macros' part. The macros' power is their Liberty's and the stated 4 mW and
+12 mW, so every figure here is an estimate.
+
+4. Cells
+========
+
+The slice's largest cell part is the sequential one, and 96% of it is the
+lanes' pipeline registers, which take a needed value in every streaming
+cycle. Registers clocked in every cycle with a constant value (the shift
+and clip level and the shift's pipeline copies) draw 0.07 mW, and clipped
+samples, whose update registers load without need, are rare. No register
+group was gated. A trial of setup-slack recovery by resizing on the tree
+stage resized no cell (the slice then had 40 ps of setup against its 30 ps
+margin). The change was made in the clock part: both levels' trees are
+built with a looser slew aim (``-load_ratio 0.9``, ``tools/lp_flow.mk``),
+which takes fewer and smaller tree buffers. The table below gives the
+window's cell figures (mW) of the slice with the release's default tree
+and with the change, and of the top with the default tree, with the change
+and, as released, with the change and the trimmed slice views of section
+6, which moved the top's wires again.
+
+====================  =======  =======  =======  ===========  =========
+Figure                Slice,   Slice,   Top,     Top, load    Top, as
+                      default  load     default  ratio 0.9    released
+                               ratio
+                               0.9
+====================  =======  =======  =======  ===========  =========
+Clock                 2.061    1.802    1.520    1.515        1.341
+Sequential            5.029    5.040    2.215    2.216        2.203
+Combinational         4.719    4.752    4.716    4.437        4.373
+Cells                 11.809   11.594   8.451    8.168        7.916
+Core clock tree       203      178      322      278          222
+buffers
+====================  =======  =======  =======  ===========  =========
+
+In the slice the change took 0.26 mW from the clock part, and the slower
+edges added 0.01 mW to the sequential part. At the top the clock part
+hardly moved with the change itself, and the gain came in the
+combinational part, where the repair after the new tree left fewer
+buffers; the clock part fell with the rebuild onto the trimmed views. The
+top's cells drew 0.10 mW more than release 1.4's with the default tree and
+0.44 mW less as released, so at the top the gain rests on the rebuild as
+much as on the tree setting.
