@@ -31,15 +31,21 @@ north edge, so each slice gate is 44 um of wire from its pin, up the
 channel between a pair. One top gate was legalized 24 um west of its pin,
 beside the next pair, where the rows below the last pair are full.
 
-2. Trial through placement
-==========================
+2. Macro clocks and loops by stage
+==================================
 
 The trial was judged at placement, where the clocks are still ideal, and
-after the tree repair, with release 1.0's databases standing for release
-1.4's (the hold changed wires only). ``make lp-paths`` and
-``make lp-base-stage-paths`` give the figures, from ``lp/paths.tcl``, and
-``lp/stage_table.py`` sets them side by side. The table below gives the
-slice.
+after the tree repair, before routing went on. Release 1.0's databases
+stand for release 1.4's at those stages, since the hold changed wires
+only. ``lp/paths.tcl`` reports each level at placement, after the tree
+repair, routed with the flow's extraction, and on sign-off's own
+extraction at SS and FF (``make lp-paths``, ``make lp-signoff-paths``,
+``make lp-base-stage-paths``, ``make lp-base-paths``), and
+``lp/stage_table.py`` sets the figures beside release 1.4's. The table
+below gives the slice. "Read registers" are those that take the banks'
+read data (L2 and ``st_rdata``), "write registers" those that drive the
+banks' inputs, and the macro clock's lead or lag is its mean arrival less
+theirs.
 
 =========  ========================================  ==============================  ==============================
 Stage      Figure                                    ctn_slice_lp                    release 1.4
@@ -82,12 +88,26 @@ routed     write registers clock min/mean/max, slow  266.6 / 278.9 / 286.5 ps (3
 routed     macro clock minus write registers, slow   -6.1 ps                         -1.9 ps
 routed     whole level setup, slow                   35.0 ps                         20.3 ps
 routed     whole level hold, fast                    10.8 ps                         10.1 ps
+signoff    macro clock min/mean/max, slow            273.0 / 275.7 / 281.9 ps        274.0 / 276.3 / 279.1 ps
+signoff    register clock min/mean/max, slow         268.1 / 281.1 / 288.0 ps        271.5 / 277.4 / 282.5 ps
+signoff    gate enables setup, slow                  144.8 ps
+signoff    gate enables hold, fast                   131.9 ps
+signoff    bank read to L2 and st_rdata setup, slow  218.0 ps                        188.5 ps
+signoff    write-back to bank inputs setup, slow     187.8 ps                        161.0 ps
+signoff    bank read to L2 and st_rdata hold, fast   199.4 ps                        201.2 ps
+signoff    write-back to bank inputs hold, fast      23.1 ps                         27.4 ps
+signoff    read registers clock min/mean/max, slow   277.5 / 281.1 / 285.5 ps (192)  271.8 / 276.5 / 279.5 ps (192)
+signoff    macro clock minus read registers, slow    -5.5 ps                         -0.3 ps
+signoff    write registers clock min/mean/max, slow  268.2 / 280.4 / 288.0 ps (336)  274.2 / 277.0 / 281.2 ps (336)
+signoff    macro clock minus write registers, slow   -4.7 ps                         -0.8 ps
+signoff    whole level setup, slow                   41.4 ps                         26.6 ps
+signoff    whole level hold, fast                    10.3 ps                         10.1 ps
 =========  ========================================  ==============================  ==============================
 
 The table below gives the top. At placement the corner-turn write bus
 misses hold by 11.2 ps with ideal clocks (release 1.0: 8.3 ps), which the
-tree repair mends. The gates' enables keep over 100 ps at every stage, so
-the gate's earlier clock costs nothing.
+tree repair mends. The gates' enables keep more than 100 ps at every
+stage, so the gate's earlier clock costs nothing.
 
 =========  =========================================  ===============================  ===============================
 Stage      Figure                                     tobago_ctn_lp                    release 1.4
@@ -142,13 +162,35 @@ routed     write registers clock min/mean/max, slow   445.4 / 450.7 / 457.8 ps (
 routed     macro clock minus write registers, slow    +19.9 ps                         +1.7 ps
 routed     whole level setup, slow                    43.7 ps                          56.6 ps
 routed     whole level hold, fast                     12.0 ps                          12.6 ps
+signoff    macro clock min/mean/max, slow             461.5 / 473.7 / 491.7 ps         415.5 / 421.5 / 425.9 ps
+signoff    register clock min/mean/max, slow          443.2 / 452.4 / 473.0 ps         412.1 / 421.5 / 431.6 ps
+signoff    gate enables setup, slow                   138.4 ps
+signoff    gate enables hold, fast                    150.8 ps
+signoff    corner-turn read to transpose setup, slow  351.9 ps                         241.6 ps
+signoff    half select to transpose setup, slow       139.9 ps                         158.0 ps
+signoff    write bus to macros setup, slow            112.4 ps                         116.1 ps
+signoff    other macro inputs setup, slow             112.4 ps                         116.1 ps
+signoff    corner-turn read to transpose hold, fast   173.2 ps                         151.2 ps
+signoff    half select to transpose hold, fast        38.0 ps                          38.7 ps
+signoff    write bus to macros hold, fast             23.0 ps                          30.3 ps
+signoff    other macro inputs hold, fast              23.0 ps                          30.3 ps
+signoff    read registers clock min/mean/max, slow    448.1 / 452.2 / 456.4 ps (2048)  414.0 / 421.7 / 428.6 ps (2048)
+signoff    macro clock minus read registers, slow     +21.5 ps                         -0.2 ps
+signoff    write registers clock min/mean/max, slow   443.2 / 449.5 / 457.6 ps (278)   412.1 / 416.9 / 424.1 ps (278)
+signoff    macro clock minus write registers, slow    +24.3 ps                         +4.6 ps
+signoff    whole level setup, slow                    48.6 ps                          57.5 ps
+signoff    whole level hold, fast                     12.2 ps                          12.0 ps
 =========  =========================================  ===============================  ===============================
 
-The gated macro clocks arrive within 9 ps of the registers that take their
-read data in the slice, and 12 to 14 ps after them at the top, where the
-gate's own delay comes on top of the tree. That is early enough for the
-loops, which keep 105 ps (half select) to 367 ps (corner-turn read) of
-setup at the top and 168 to 218 ps in the slice once routed.
+In the slice the gated macro clocks arrive up to 9 ps ahead of the
+registers that they talk to (5.5 and 4.7 ps at sign-off, against 0.3 and
+0.8 ps in release 1.4), which helps the read path. At the top they arrive 21 to 24 ps
+after them at sign-off (release 1.4: within 5 ps), since the gate and the
+buffer behind it come on top of a branch of the tree. The corner-turn read
+gains that time (+351.9 ps against +241.6 ps), the half select and the
+write bus give part of it (+139.9 and +112.4 ps of setup), and hold on the
+write bus at FF is +23.0 ps against release 1.4's +30.3 ps. The level's
+worst paths are elsewhere (+48.6 ps setup, +12.2 ps hold at the top).
 
 3. Power in the window
 ======================
@@ -230,3 +272,146 @@ buffers; the clock part fell with the rebuild onto the trimmed views. The
 top's cells drew 0.10 mW more than release 1.4's with the default tree and
 0.44 mW less as released, so at the top the gain rests on the rebuild as
 much as on the tree setting.
+
+5. Whole-run power
+==================
+
+The window is one per run, so the whole workload run's power comes from
+second runs of sign-off's power check without a window
+(``signoff/ctn_slice_lp_run.toml``, a whole sign-off run with --record, and
+``signoff/tobago_ctn_lp_run.toml`` with ``--only power``, whose slices
+count with the whole run's power). The table below sets them beside the
+window and release 1.4's signed-off whole runs. The whole run holds the
+preload of every statistics entry over AXI4-Lite and idle time, in which
+the gated macros draw little.
+
+===============  ==================  ==================  =================
+Level            Window, 1.4 / 1.5   Whole run, 1.4      Whole run, 1.5
+===============  ==================  ==================  =================
+Slice            69.44 / 57.06 mW    58.77 mW            35.07 mW
+Top              407.44 / 334.74 mW  360.01 mW           240.77 mW
+===============  ==================  ==================  =================
+
+6. Views and sign-off
+=====================
+
+The first whole top run failed one item of ``routing``:
+
+.. code-block:: text
+
+   fail rules/Lef58EolKeepOut/M5: 8 in .../routing/violations.txt: _03552_ and
+   inst:u_slice0 at 130.791 195.180 um, _03605_ and inst:u_slice0 at 41.223
+   195.180 um, _03636_ and inst:u_slice1 at 314.823 195.180 um and 5 more
+
+These are the end-of-line keep-outs that the pin windows' slivers leave
+beside the north slices' pins, which the speed grade and the derivative
+met too. The release's slice views now drop them as theirs do (35
+slivers), and the top, laid out again on those views, routes clean. The
+slice's layout is unchanged by it. Both whole runs with --record then gave
+SIGNOFF PASS. The table below gives their figures beside release 1.4's.
+
+================================  ==================  ==================
+Figure                            ``ctn_slice_lp``    ``tobago_ctn_lp``
+                                  (1.4)               (1.4)
+================================  ==================  ==================
+Verdict                           PASS (PASS)         PASS (PASS)
+Setup at SS                       +41.5 ps (+27.1)    +48.5 ps (+64.2)
+Hold at FF                        +10.3 ps (+10.1)    +12.2 ps (+12.7)
+Port skew                         10.5 ps (7.6)       20.6 ps (11.6)
+Clock skew                        18.6 ps             27.9 ps
+IR drop                           0.44% (0.30%)       1.88% (1.95%)
+Power in the window               57.06 mW (69.44)    334.74 mW (407.44)
+Die area                          13,225 um2          97,116 um2
+Coverage, lines and branches      100%, 100%          100%, 100%
+Mutants with extra benches        30/30, 20/20        30/30, 20/20
+DRC, LVS, routing markers         0, clean, 0         0, clean, 0
+================================  ==================  ==================
+
+The slice's one mutant set aside is a lane stage gate held open, which
+changes no port; the top's five set aside or proved equivalent are in
+release 1.0's code. The drop is taken at the power of the workload's
+window here, where the slice's rows draw 11.6 mW of cell power against
+1.2 mW over the whole run, and release 1.4's was taken at its whole run's
+power. The slice's drop rose from 0.30% to 0.44%, within its 0.75%
+limit, and the top's fell from 1.95% to 1.88%.
+
+7. Read loads, clock edges and mutants
+======================================
+
+Review finding P1 asks for the read loads to be checked where read and
+load are both visible. ``make lp-late-load-faults`` makes one copy of the
+release's sources for each of the five assertions, in which that register
+loads exactly one cycle late, and runs the top bench on each with its
+assertions. The copy as it is passed the workload and stats runs with no
+assertion message, and each late copy fired its own assertion:
+
+.. code-block:: text
+
+   l2_loads_after_read, +test=workload: [189391000] %Error: norm_lane.sv:135:
+     Assertion failed in tobago_ctn_tb.dut.u_slice0.gen_lane[0].u_lane.l2_loads_after_read
+   st_rdata_loads_after_read, +test=stats: [1627000] %Error: stat_banks.sv:97:
+     Assertion failed in tobago_ctn_tb.dut.u_slice0.u_banks.st_rdata_loads_after_read
+   select_low_after_read, +test=workload: [192187000] %Error: tile_reader.sv:142:
+     Assertion failed in tobago_ctn_tb.dut.u_tile_reader.select_low_after_read
+   select_high_after_read, +test=workload: [195828000] %Error: tile_reader.sv:147:
+     Assertion failed in tobago_ctn_tb.dut.u_tile_reader.select_high_after_read
+   transpose_loads_after_read, +test=workload: [192187000] %Error: tile_reader.sv:152:
+     Assertion failed in tobago_ctn_tb.dut.u_tile_reader.transpose_loads_after_read
+
+The first sign-off run of the slice failed its coverage run of the slice
+bench's reset test on ``st_rdata_loads_after_read``: a reset in the cycle
+after an access read clears ``st_capture`` while the sampled ``st_read``
+is still 1. Every assertion now takes its past term only outside reset.
+
+The macro clock watch (``tb/macro_clock_watch.sv``) is bound into both
+SRAM models and takes each level's own ``clk`` port as its reference. An
+access is a rising edge at which the macro's chip enable is 1, and every
+macro clock edge must fall at an access. It runs as an extra bench of both
+configurations, and in ``make lp-clock-watch-rtl`` and
+``make lp-clock-watch-netlist`` on the release's RTL and on both final
+netlists, where it found all 40 macros and the same access counts
+(workload 278,784, stats 2,397, resets 317,567, framing 420,272, gaps
+143,648). ``make lp-clock-watch-faults`` shows it failing on bank 5's
+enable stuck at 1 ("rose with no access", cycle 5) and lost ("did not rise
+at an access", cycle 1,949), and on ``u_ct_h1_t2``'s enable stuck at 1
+(cycle 3) and lost (cycle 219,212); ``make lp-clock-watch-ungated`` shows
+it failing on release 1.4's netlists, and ``make lp-clock-watch-cases`` on
+each of its failure paths in a small case design. A hold write from a
+blocked lane write was seen only by the framing and gaps runs when the
+term was dropped from the gate's enable, which is why both are in its
+set.
+
+``make lp-patch-mutants`` makes one mutant for each changed line or
+operator of ``lp/rtl.patch`` and runs the top bench on it, alone and with
+the watch and a check that every core reset clears the tile data
+(``tests/cases/lp_tile_reset_check.sv``) bound in, on the stats, workload,
+stream and resets runs. 38 of 41 mutants were caught, in 119 s. The three
+left have a gate's test enable tied low (one for each kind of gate), which
+acts in scan shift only, and the top bench never shifts; they are listed
+with that reason. The transpose gate's reset term lost survived the bench
+and the watch, since only the tile data while no tile is valid shows it,
+and the reset check was written for it and catches it.
+
+8. Own checks
+=============
+
+``make lp-checks`` ran on the release's layouts, and every check passed.
+The table below gives its figures.
+
+================================  ==============================================
+Check                             Result
+================================  ==============================================
+Equivalence, routed slice         EQUIVALENT to the release's RTL (scan_en = 0)
+Equivalence, routed top           EQUIVALENT, with the slices as boxes
+Scan shift                        4 of 4 chains (2,516 flops), 24 of 24 (13,596)
+Four-state runs                   RTL and netlists, every control output known
+Flat timing, both levels          +32.3 ps setup at SS, +10.8 ps hold at FF, in
+                                  func and shift at every corner
+SLVT share                        10.0% slice, 12.0% top (at most 32%)
+Channels between slices           9.72 um (at most 10 um)
+Floorplans                        utilization, macro pairs and keep-outs, pin
+                                  sides, layers, chains, at both levels
+Feed points                       match the routed grid at both levels
+Benches on the release's RTL      12 top runs and 4 slice runs pass
+                                  (``make lp-bench``)
+================================  ==============================================
