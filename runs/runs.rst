@@ -58,6 +58,12 @@ RF slices closed       ``tobago_ctn``  routed         +9.1      0.0       +12.4 
 Hold, flop taps        ``ctn_slice``   global ECO     --        --        not taken      n/a       none yet  not taken
 Hold, buffered taps    ``ctn_slice``   routed ECO     +20.3     0.0       +10.1          n/a       0         1,999.9
 Hold, new views        ``tobago_ctn``  routed, timed  +56.6     0.0       +12.6          n/a       0         3,259.0
+LP gates placed        ``ctn_slice``   placed         +13.9     0.0       +2.1           0.099     none yet  1,806.5
+LP gates placed        ``tobago_ctn``  placed         +14.7     0.0       -11.2          0.096     none yet  not taken
+LP load ratio 0.9      ``ctn_slice``   routed         +35.0     0.0       +10.8          1         0         1,982.2
+LP default tree        ``tobago_ctn``  routed         +24.9     0.0       +14.1          n/a       0         not taken
+LP load ratio 0.9      ``tobago_ctn``  routed         +52.4     0.0       +13.2          n/a       0         not taken
+LP views trimmed       ``tobago_ctn``  routed         +40.4     0.0       +12.0          2         0         3,085.4
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -124,6 +130,14 @@ nets slowed the variance shift path at the global routes, the edit with
 buffered taps that was kept, and the unedited top timed with the new
 slice views. The picture ``ctn_slice_metal_edit.png`` shows the nets that
 the edit touched.
+
+The record "Power recovery" gives the LP rows, at the release's
+configurations (``ctn_slice_lp``, ``tobago_ctn_lp``): both levels placed
+with each macro's gate beside its clock pin, the slice routed with the
+looser slew aim of its tree, and the top with the default tree, with the
+looser aim, and on the slice views that drop the pin windows' slivers,
+which is the layout released. The pictures ``ctn_slice_lp_gates.png`` and
+``tobago_ctn_lp_gates.png`` show the gates and the gated clock wires.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 floorplans of the routed levels: the slices with their orientation, the
