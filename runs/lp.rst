@@ -390,7 +390,13 @@ left have a gate's test enable tied low (one for each kind of gate), which
 acts in scan shift only, and the top bench never shifts; they are listed
 with that reason. The transpose gate's reset term lost survived the bench
 and the watch, since only the tile data while no tile is valid shows it,
-and the reset check was written for it and catches it.
+and the reset check was written for it and catches it. The locked bench
+alone catches 16 of the 41, so the release's gating rests on the watch.
+With the late loads' assertions left out of the build, all five late
+copies still fail the bench on data, so with this traffic the assertions
+are not the only guard of these loads. The four-state simulator reports a
+failed assertion and goes on, so the project's verdicts on its runs also
+fail on that report.
 
 8. Own checks
 =============
@@ -415,3 +421,19 @@ Feed points                       match the routed grid at both levels
 Benches on the release's RTL      12 top runs and 4 slice runs pass
                                   (``make lp-bench``)
 ================================  ==============================================
+
+10. Not checked
+===============
+
+The clock watch compares each macro's clock with its chip enable alone,
+watches no register gate and assumes clocks without delay. The three
+mutants that tie a gate's test enable low act in scan shift only, which
+the top bench never enters; the scan shift check of section 8 shifts every
+chain but reads no macro. The top's macro clocks lag the registers that
+they talk to by 21 to 24 ps at sign-off, which its loops absorb, and no
+useful-skew setting was tried. The DRC deck ran on one draw at each level
+(36 of the slice's 144 windows, 202 of the top's 1,008). The tree setting
+was judged from four trees of the slice and two of the top at placement;
+its effect on the top's cells was measured in the window only together
+with the rebuild that followed it. Every power and drop figure rests on
+the SRAMs' typical-only views and stated power and is an estimate.
