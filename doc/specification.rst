@@ -1192,6 +1192,24 @@ layout, so the margin of about 10% holds the gates, the tree and any change
 in the cells' power from the rebuild, and the cells' part (all but the
 macros) must not rise above the baseline's at either level.
 
+The table below sets the derived savings beside those measured by
+sign-off in the window on the release and on release 1.4's layouts
+(record "Power recovery", section 3). Every figure is an estimate, since
+the macros' views are typical only and their power is stated.
+
+==============================  ========  ========
+Saving in the window            Derived   Measured
+==============================  ========  ========
+Statistics banks, a slice       12.1 mW   12.10 mW
+Corner-turn macros              22.7 mW   22.72 mW
+Macros at the top, with the     71.1 mW   72.26 mW
+slices
+Total power, a slice            11.0 mW   12.39 mW
+                                (target)
+Total power, top                65 mW     72.70 mW
+                                (target)
+==============================  ========  ========
+
 20.3 Cells
 ----------
 
