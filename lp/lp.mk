@@ -439,7 +439,7 @@ LP_SLICE_TESTS := access running reset vectors
 
 # $(call lp_judge,LOG)
 define lp_judge
-test "$$(cat $(1).status)" = 0 && ! grep -q 'BENCH FAIL' $(1) && ! grep -qi 'assertion failed' $(1) \
+test "$$(cat $(1).status)" = 0 && ! grep -q 'BENCH FAIL' $(1) && ! grep -qiF '$(LP_SIM_ASSERT_TEXT)' $(1) \
   && test "$$(grep -v '^\[' $(1) | tail -n 1)" = "BENCH PASS" || { echo "FAIL $(1)"; tail -5 $(1); exit 1; }
 endef
 
@@ -474,8 +474,8 @@ include lp/faults.mk
 
 # The mutants' benches run in the four-state simulator, which compiles each
 # in seconds, where a two-state build took four minutes a mutant.
-lp-patch-mutants: LP_BENCH_HOOK := tools/poppy_bench.sh
-lp-patch-mutants: LP_ASSERT_TEXT := concurrent assertion failed
+lp-patch-mutants: LP_BENCH_HOOK := $(LP_MUTANT_HOOK)
+lp-patch-mutants: LP_ASSERT_TEXT := $(LP_MUTANT_ASSERT_TEXT)
 
 # The baseline and the ungated watch read release 1.4's layouts and views.
 lp-baseline: metal
