@@ -422,6 +422,32 @@ Benches on the release's RTL      12 top runs and 4 slice runs pass
                                   (``make lp-bench``)
 ================================  ==============================================
 
+9. Release 1.5
+==============
+
+``signoff run --release`` gave SIGNOFF PASS on both configurations, with
+the whole runs' records compared: ``ctn_slice_lp`` 29 passed, with 29 of
+30 and 19 of 20 mutants caught by the top bench alone (the survivors are
+release 1.0's run lock and ``st_issued`` reset, left to the slice bench),
+and ``tobago_ctn_lp`` 30 passed, with 30 of 30 and 20 of 20.
+
+``make SIGNOFF_JOBS=3 signoff-lp`` was run on commit bc41e87 in a fresh
+clone with an empty build folder and an empty HOME. It rebuilt release
+1.0's levels, the late change, the hold and the release from the sources,
+the release's hand-off set with its own checks, and signed off the release
+in the window, its whole runs and release 1.4's layouts in the window.
+It gave SIGNOFF PASS at ``ctn_slice_lp``, ``tobago_ctn_lp``,
+``ctn_slice_lp_run`` and ``ctn_slice_lp_base``, the power runs of the
+top's whole run and baseline gave 240.77 and 407.43 mW as recorded, the
+savings check and every own check of the release passed, including the
+mutants of its lines, and it ended with exit status 0. It ran as two runs
+of the same command: the first built every layout and was stopped after 12
+minutes to lower its sign-off jobs from 8 a run to 3, and the second went
+on from its stamps and took 105 minutes. The DEF, netlist and SPEF of release 1.0's, the late change's, the
+hold's and the release's levels (28 files) were identical to those of the
+recorded runs. ``make signoff`` of all fourteen configurations from a
+clean checkout was not run.
+
 10. Not checked
 ===============
 
