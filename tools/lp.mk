@@ -16,8 +16,9 @@ define lp_bench_build
 endef
 
 # $(call lp_bench_run,BENCH,LOG,PLUSARGS): LOG.status takes the exit code.
-# Verilator ends a run at its first failed assertion, while poppy reports
-# it and goes on, and can end the run in BENCH PASS with exit 0.
+# Verilator ends a run at its first failed assertion with exit 1. poppy
+# reports it and goes on to the bench's own end, which can be BENCH PASS,
+# and exits 1.
 define lp_bench_run
 	@echo "simulation  $(2)"
 	@$(1) $(3) > $(2) 2>&1; echo $$? > $(2).status

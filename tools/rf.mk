@@ -8,17 +8,17 @@ $(RF_SLICE_DIR)/%: private GDS_ARGS = -allow_empty {fake.*}
 $(RF_TOP_DIR)/%:   private GDS_ARGS = -allow_empty {fake.*}
 
 # $(call rf_bench_sim,FILE_LIST,TOP,LOG,PLUSARGS): a four-state run of a
-# slice bench with its assertions; LOG.status takes the exit code.
+# slice bench with its assertions; LOG.status takes the run's status.
 define rf_bench_sim
 	@echo "simulation  $(3)"
-	@poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(CHECK_THREADS) \
-	  --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1; echo $$? > $(3).status
+	@$(FOUR_STATE_SIM) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+	  --build-threads $(CHECK_THREADS) $(4) $(CHECK_SIM_ARGS) > $(3) 2>&1; $(call sim_status,$(3))
 endef
 
 # $(call rf_netlist_sim,FILE_LIST,TOP,LOG,PLUSARGS): the same run of a slice
 # netlist, with the cells' timing off.
 define rf_netlist_sim
 	@echo "simulation  $(3)"
-	@poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) \
-	  --build-threads $(CHECK_THREADS) $(4) > $(3) 2>&1; echo $$? > $(3).status
+	@$(FOUR_STATE_SIM) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) \
+	  --build-threads $(CHECK_THREADS) $(4) $(CHECK_SIM_ARGS) > $(3) 2>&1; $(call sim_status,$(3))
 endef
