@@ -159,3 +159,50 @@ checks-faults:
 	grep -q '^FAIL tobago_ctn' $(FAULTS_DIR)/sources.txt
 	grep -q '^PASS ctn_slice' $(FAULTS_DIR)/sources.txt
 	@echo "every check failed on its faulty input"
+
+# ----------------------------------------------------------------------------
+# Failure reports of the simulator
+# ----------------------------------------------------------------------------
+# Every four-state run must fail on an assertion that fires, also where the
+# simulator ends with 0. Each kind of run takes the assertion of
+# tests/cases/sim_report_fire.sv as a second top and must fail on it, with
+# the simulator's exit code dropped. The reset and scan checks are also run
+# with the simulator as it is. The bench's two-state build takes about 14
+# minutes, so it is built once, for the run without the exit code.
+SIM_REPORT_DIR  := $(CHECKS_DIR)/sim_report
+SIM_REPORT_TEST := framing
+SIM_CHECK_MAKE  := $(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT)
+
+# $(call sim_report_bench,MODE,SIMULATOR): tb/run.sh in four states
+define sim_report_bench
+	@rm -rf $(SIM_REPORT_DIR)/bench_$(1) && mkdir -p $(SIM_REPORT_DIR)/bench_$(1)
+	! TB_OUT=$(SIM_REPORT_DIR)/bench_$(1) FOUR_STATE_SIM='$(2)' FOUR_STATE_SIM_ARGS='$(SIM_FIRE_ARGS)' \
+	  tb/run.sh --four-state $(SIM_REPORT_TEST) > $(SIM_REPORT_DIR)/bench_$(1)/runs.txt
+	grep -Eq '^$(SIM_REPORT_TEST) +verilator +pass' $(SIM_REPORT_DIR)/bench_$(1)/runs.txt
+	grep -Eq '^$(SIM_REPORT_TEST) +four-state +FAIL' $(SIM_REPORT_DIR)/bench_$(1)/runs.txt
+	$(SIM_ERRORS) $(SIM_REPORT_DIR)/bench_$(1)/$(SIM_REPORT_TEST).four_state.log | grep -F must_fire
+endef
+
+# $(call sim_report_checks,MODE,SIMULATOR): the reset and scan checks
+define sim_report_checks
+	! $(SIM_CHECK_MAKE) check-four-state-rtl CHECKS_DIR=$(SIM_REPORT_DIR)/$(1) FOUR_STATE_SIM='$(2)' \
+	  CHECK_SIM_ARGS='$(SIM_FIRE_ARGS)'
+	grep -q '^FAIL four-state: run status 1' $(SIM_REPORT_DIR)/$(1)/four_state/rtl/report.txt
+	$(SIM_ERRORS) $(SIM_REPORT_DIR)/$(1)/four_state/rtl/sim.log | grep -F must_fire
+	! $(SIM_CHECK_MAKE) check-scan-slice CHECKS_DIR=$(SIM_REPORT_DIR)/$(1) FOUR_STATE_SIM='$(2)' \
+	  CHECK_SIM_ARGS='$(SIM_FIRE_ARGS)'
+	grep -q '^FAIL simulation status 1' $(SIM_REPORT_DIR)/$(1)/scan/ctn_slice/report.txt
+	$(SIM_ERRORS) $(SIM_REPORT_DIR)/$(1)/scan/ctn_slice/sim.log | grep -F must_fire
+endef
+
+.PHONY: sim-report-faults sim-report-bench sim-report-checks
+sim-report-faults: sim-report-bench sim-report-checks
+
+sim-report-bench:
+	$(call sim_report_bench,zero,$(FOUR_STATE_SIM_ZERO))
+	@echo "tb/run.sh failed its four-state run on a failed assertion without the simulator's exit code"
+
+sim-report-checks:
+	$(call sim_report_checks,exit,$(FOUR_STATE_SIM))
+	$(call sim_report_checks,zero,$(FOUR_STATE_SIM_ZERO))
+	@echo "the reset and scan checks failed on a failed assertion, with and without the simulator's exit code"

@@ -231,3 +231,31 @@ lp-clock-watch-cases: $(LP_WATCH_FILE) $(LP_WATCH_CASE_BENCH)
 	$(foreach case,$(LP_WATCH_CASES),$(call lp_watch_fail_verdict,$(LP_WATCH_CASE_DIR),$(case),case,$(lp_watch_$(case)_TEXT))$(lp_watch_newline))
 	@cat $(LP_WATCH_CASE_DIR)/report.txt
 	@! grep -q '^FAIL' $(LP_WATCH_CASE_DIR)/report.txt
+
+# ----------------------------------------------------------------------------
+# Failure reports of the simulator
+# ----------------------------------------------------------------------------
+# The release's bench runs, the watch's runs and the mutants' bench script
+# must fail on a failed assertion, also where the simulator ends with 0.
+# Each takes the assertion of tests/cases/sim_report_fire.sv as a second
+# top, with the simulator's exit code dropped.
+LP_REPORT_DIR  := $(LP_DIR)/faults/sim_report
+LP_REPORT_ARGS  = FOUR_STATE_SIM='$(FOUR_STATE_SIM_ZERO)' CHECK_SIM_ARGS='$(SIM_FIRE_ARGS)'
+LP_REPORT_TEST := $(firstword $(LP_WATCH_TESTS))
+
+.PHONY: lp-sim-report-faults
+lp-sim-report-faults: $(LP_SRC)/done $(LP_WATCH_FILE) tests/cases/sim_report_fire.sv
+	@rm -rf $(LP_REPORT_DIR) && mkdir -p $(LP_REPORT_DIR)/hook
+	! $(MAKE) --no-print-directory lp-bench LP_BENCH_DIR=$(LP_REPORT_DIR)/bench $(LP_REPORT_ARGS)
+	test "$$(cat $(LP_REPORT_DIR)/bench/top_workload.log.status)" = 1
+	$(SIM_ERRORS) $(LP_REPORT_DIR)/bench/top_workload.log | grep -F must_fire
+	! $(MAKE) --no-print-directory lp-clock-watch-rtl LP_WATCH_DIR=$(LP_REPORT_DIR)/watch $(LP_REPORT_ARGS)
+	grep -Eq '^FAIL +$(LP_REPORT_TEST) ' $(LP_REPORT_DIR)/watch/rtl/report.txt
+	$(SIM_ERRORS) $(LP_REPORT_DIR)/watch/rtl/$(LP_REPORT_TEST).log | grep -F must_fire
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM_ZERO)' $(LP_MUTANT_HOOK) $(LP_REPORT_DIR)/bench/top.f tobago_ctn_tb \
+	  $(LP_REPORT_DIR)/hook 1 '-DCASES_DIR="$(LP_SRC)/tests/cases"' $(SIM_FIRE_ARGS)
+	$(LP_REPORT_DIR)/hook/obj/bench +test=$(LP_REPORT_TEST) +seed=1 +period_ns=$(LP_WATCH_PERIOD) \
+	  > $(LP_REPORT_DIR)/hook/$(LP_REPORT_TEST).log 2>&1; echo $$? > $(LP_REPORT_DIR)/hook/$(LP_REPORT_TEST).log.status
+	test "$$(cat $(LP_REPORT_DIR)/hook/$(LP_REPORT_TEST).log.status)" = 1
+	$(SIM_ERRORS) $(LP_REPORT_DIR)/hook/$(LP_REPORT_TEST).log | grep -F must_fire
+	@echo "the release's bench, watch and mutant bench runs failed on a failed assertion without the simulator's exit code"

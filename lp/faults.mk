@@ -17,9 +17,8 @@ LP_FAULT_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)
 # sources for each assertion of a read register has that register load
 # exactly one cycle late. The top bench's run of each copy must show that
 # assertion's own message, and a copy left as it is must pass with no
-# assertion message. The message is judged and not the exit code, because
-# a four-state run goes on after a failed assertion and can end in BENCH
-# PASS with exit 0.
+# assertion message. The message is judged as well as the exit code, since
+# a run can fail on data before the assertion fires.
 LP_LATE_DIR   := $(LP_FAULT_DIR)/late_load
 LP_LATE_LOADS := l2_loads_after_read st_rdata_loads_after_read select_low_after_read \
   select_high_after_read transpose_loads_after_read

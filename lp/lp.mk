@@ -248,7 +248,7 @@ lp-floorplans: $(LP_SLICE_DIR)/reports/check_floorplan.txt $(LP_TOP_DIR)/reports
 	@cat $^
 
 lp-checks: lp lp-equivalence lp-bench lp-clock-watch-rtl lp-clock-watch-netlist lp-clock-watch-ungated \
-  lp-clock-watch-faults lp-clock-watch-cases lp-late-load-faults lp-floorplans $(SUPPLY_POINTS)
+  lp-clock-watch-faults lp-clock-watch-cases lp-late-load-faults lp-sim-report-faults lp-floorplans $(SUPPLY_POINTS)
 	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(LP_CHECKS_DIR) \
 	  SLICE_NETLIST=$(LP_SLICE_DIR)/final.v TOP_NETLIST=$(LP_TOP_DIR)/final.v \
 	  SLICE_DEF=$(LP_SLICE_DIR)/final.def TOP_DEF=$(LP_TOP_DIR)/final.def \
@@ -430,8 +430,8 @@ lp-pictures: runs/ctn_slice_lp_gates.png runs/tobago_ctn_lp_gates.png
 # ----------------------------------------------------------------------------
 # Every run of the design's top bench and of the slice bench, judged as
 # tb/run.sh judges them: exit status 0, no BENCH FAIL, and BENCH PASS as the
-# last line of the bench's own. The simulator reports a failed assertion and
-# goes on, so a run with such a report fails too.
+# last line of the bench's own. A run whose log holds a failure report of
+# the simulator fails too, whatever its exit code.
 include tools/lp_bench.mk
 
 LP_BENCH_DIR   := $(LP_DIR)/bench
@@ -439,7 +439,7 @@ LP_SLICE_TESTS := access running reset vectors
 
 # $(call lp_judge,LOG)
 define lp_judge
-test "$$(cat $(1).status)" = 0 && ! grep -q 'BENCH FAIL' $(1) && ! grep -qiF '$(LP_SIM_ASSERT_TEXT)' $(1) \
+test "$$(cat $(1).status)" = 0 && ! grep -q 'BENCH FAIL' $(1) && $(SIM_ERRORS) $(1) > /dev/null \
   && test "$$(grep -v '^\[' $(1) | tail -n 1)" = "BENCH PASS" || { echo "FAIL $(1)"; tail -5 $(1); exit 1; }
 endef
 
@@ -454,13 +454,13 @@ lp-bench: $(LP_SRC)/done
 	  > $(LP_BENCH_DIR)/top_runs.txt
 	@while read -r plusargs; do \
 	  test=$${plusargs%% *}; test=$${test#+test=}; log=$(LP_BENCH_DIR)/top_$$test.log; \
-	  CHECK_THREADS=$(CHECK_THREADS) $(LP_SIM) $(LP_BENCH_DIR)/top.f tobago_ctn_tb $$log \
+	  CHECK_THREADS=$(CHECK_THREADS) FOUR_STATE_SIM='$(FOUR_STATE_SIM)' CHECK_SIM_ARGS='$(CHECK_SIM_ARGS)' $(LP_SIM) $(LP_BENCH_DIR)/top.f tobago_ctn_tb $$log \
 	    -DCASES_DIR='"$(LP_SRC)/tests/cases"' $$plusargs; \
 	  $(call lp_judge,$$log); echo "PASS top bench $$plusargs"; \
 	done < $(LP_BENCH_DIR)/top_runs.txt
 	@for test in $(LP_SLICE_TESTS); do \
 	  log=$(LP_BENCH_DIR)/slice_$$test.log; \
-	  CHECK_THREADS=$(CHECK_THREADS) $(LP_SIM) $(LP_BENCH_DIR)/slice.f ctn_slice_tb $$log \
+	  CHECK_THREADS=$(CHECK_THREADS) FOUR_STATE_SIM='$(FOUR_STATE_SIM)' CHECK_SIM_ARGS='$(CHECK_SIM_ARGS)' $(LP_SIM) $(LP_BENCH_DIR)/slice.f ctn_slice_tb $$log \
 	    -DCASES_DIR='"$(LP_SRC)/tests/cases"' +test=$$test; \
 	  $(call lp_judge,$$log); echo "PASS slice bench $$test"; \
 	done

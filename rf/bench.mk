@@ -139,3 +139,23 @@ rf-clock-watch-netlist: $(RF_SLICE_DIR)/final.def $(RF_SRC)/done tb/ctn_slice_rf
 	  test "$$(cat $$log.status)" != 0 || { echo "FAIL $$log: passed"; exit 1; }; \
 	  grep -m1 -F '$(RF_WATCH_FAULT_TEXT)' $$log || { echo "FAIL $$log: no write clock message"; exit 1; }
 	@echo "PASS the clock checks on $(RF_WATCH_NETLIST), 16 register files watched for both clocks"
+
+# ----------------------------------------------------------------------------
+# Failure reports of the simulator
+# ----------------------------------------------------------------------------
+# The slice bench's runs on RTL and on the netlist must fail on a failed
+# assertion, also where the simulator ends with 0. Each takes the assertion
+# of tests/cases/sim_report_fire.sv as a second top, with the simulator's
+# exit code dropped.
+RF_REPORT_DIR  := $(RF_DIR)/faults/sim_report
+RF_REPORT_ARGS  = FOUR_STATE_SIM='$(FOUR_STATE_SIM_ZERO)' CHECK_SIM_ARGS='$(SIM_FIRE_ARGS)'
+
+.PHONY: rf-sim-report-faults
+rf-sim-report-faults: rf $(RF_SRC)/done tests/cases/sim_report_fire.sv
+	! $(MAKE) --no-print-directory rf-r1-fault RF_R1_DIR=$(RF_REPORT_DIR)/rtl $(RF_REPORT_ARGS)
+	test "$$(cat $(RF_REPORT_DIR)/rtl/good.log.status)" = 1
+	$(SIM_ERRORS) $(RF_REPORT_DIR)/rtl/good.log | grep -F must_fire
+	! $(MAKE) --no-print-directory rf-clock-watch-netlist RF_WATCH_DIR=$(RF_REPORT_DIR)/netlist $(RF_REPORT_ARGS)
+	test "$$(cat $(RF_REPORT_DIR)/netlist/good_files.log.status)" = 1
+	$(SIM_ERRORS) $(RF_REPORT_DIR)/netlist/good_files.log | grep -F must_fire
+	@echo "the slice bench's RTL and netlist runs failed on a failed assertion without the simulator's exit code"

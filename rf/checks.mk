@@ -50,7 +50,7 @@ rf-floorplans: $(RF_SLICE_DIR)/reports/check_floorplan.txt $(RF_TOP_DIR)/reports
 
 rf-checks: rf $(RF_SUPPLY_POINTS) \
   $(RF_SLICE_DIR)/routed/reports/equivalence.txt rf-floorplans rf-read-enable-fault rf-write-enable-fault \
-  rf-clock-watch-netlist
+  rf-clock-watch-netlist rf-sim-report-faults
 	STATS_MACRO=$(RF_MACRO) $(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) \
 	  CHECKS_DIR=$(RF_CHECKS_DIR) \
 	  SLICE_NETLIST=$(RF_SLICE_DIR)/final.v TOP_NETLIST=$(RF_TOP_DIR)/final.v \

@@ -33,7 +33,7 @@ if [ "$step" = judge ]; then
   verdict=$(grep -E '^FOUR STATE (PASS|FAIL)' "$log" | tail -n 1 || true)
   if [ "$status" != 0 ] || [ "${verdict%%:*}" != "FOUR STATE PASS" ] || grep -q '^FAIL' "$log"; then
     [ -n "$verdict" ] || tail -n 20 "$log"
-    fail "simulator exit $status, see $log"
+    fail "run status $status, see $log"
   fi
   echo "PASS four-state: $verdict"
   exit 0

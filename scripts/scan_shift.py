@@ -288,6 +288,15 @@ def delay_matches(observed, pattern, length):
 
 
 def judge(arguments):
+    status_file = arguments.log + ".status"
+    if not os.path.exists(status_file):
+        raise CheckError(f"no run status beside {arguments.log}")
+    with open(status_file) as handle:
+        status = handle.read().strip()
+    if status != "0":
+        print(f"FAIL simulation status {status}, see {arguments.log}")
+        return 1
+
     expected = read_expected(os.path.join(arguments.out, "expected.txt"))
     cycles = expected["cycles"]
     width = expected["width"]
