@@ -432,10 +432,13 @@ minutes to lower its sign-off jobs from 8 a run to 3, and the second went
 on from its stamps and took 105 minutes. The DEF, netlist and SPEF of the eight
 levels that it built (28 files) were identical to those of the recorded
 runs. ``make signoff`` of all fourteen configurations from a clean
-checkout was not run for this release. Later commits change only
-documents and reports, and move the simulator's assertion report and the
+checkout was not run for this release. The next commits changed only
+documents and reports, and moved the simulator's assertion report and the
 mutants' build hook from the release's make rules to ``tools/`` (the
-benches and mutants gave the same verdicts after it).
+benches and mutants gave the same verdicts after it). Commit c122b32 then
+made every own four-state run fail on the simulator's failure reports, and
+``make signoff`` of that commit from a clean checkout passed at every
+configuration with the release's figures (section 7.7).
 
 The table below gives each target against the release's figure, with the
 run that gave it. "Slice run" and "top run" are the whole sign-off runs of
@@ -673,10 +676,11 @@ The items below hold for release 1.0. The zero code of the late change
 * One DRC draw at each level of the power recovery covered 36 of the
   slice's 144 windows and 202 of the top's 1,008.
 
-* ``make signoff`` of all fourteen configurations from a clean checkout was
-  not run for release 1.5. ``make signoff-lp`` was run from a clean
-  checkout instead (section 6). That run was stopped once, after 12
-  minutes, to lower its sign-off jobs, and went on from its stamps.
+* At the release, ``make signoff-lp`` was run from a clean checkout in
+  place of the whole ``make signoff`` (section 6). That run was stopped
+  once, after 12 minutes, to lower its sign-off jobs, and went on from its
+  stamps. ``make signoff`` of all fourteen configurations was run from a
+  clean checkout of commit c122b32 later and passed (section 7.7).
 
 7.7 Own checks of every release
 -------------------------------
@@ -698,6 +702,15 @@ The items below hold for release 1.0. The zero code of the late change
 * The macro clock watch's netlist, ungated, fault and case runs share the
   status line of its RTL form, and only the RTL form was run with the bad
   input.
+* ``make signoff`` of commit c122b32 from a clean checkout gave SIGNOFF
+  PASS at all fourteen configurations, every own check passed and every
+  layout file was identical to the recorded runs', in 203 minutes (record
+  "Hand-off: failure reports and make signoff", section 2). Its seven
+  sign-off groups of two jobs left 2.0 GB of the machine's 48 GB free at
+  the peak, so that setting is at the limit of this machine. The release
+  bars were not run again, and the hand-off sets of the compact
+  derivative, the speed grade and the hold were not compared with earlier
+  ones.
 
 8 Commands
 ==========

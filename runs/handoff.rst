@@ -75,3 +75,91 @@ passed. The patch mutants gave 38 of 41 caught and the same 3 listed
 misses, in 136 s. The watch's netlist, ungated, fault and case runs share
 the status line of the RTL form, and only the RTL form was run with the
 bad input.
+
+2. make signoff from a clean checkout
+=====================================
+
+``make signoff`` was run on commit c122b32 in a fresh clone, with its
+build folder a link to a new, empty folder under /var/cache and HOME an
+empty folder, with the commands below. It started at 08:08 UTC, ended at
+11:31 UTC after 203 minutes, and exited 0.
+
+.. code-block:: text
+
+   git clone REPOSITORY clone && cd clone && git checkout c122b32
+   ln -s /var/cache/EMPTY_FOLDER build
+   HOME=EMPTY_HOME make signoff
+
+In its first 44 minutes it rebuilt releases 1.0 to 1.5 from the sources to
+GDS and built the six hand-off sets one at a time, each with the own
+checks on which its set depends. It then signed off the seven groups side
+by side, two jobs each (``SIGNOFF_GROUPS = 7``, ``SIGNOFF_GROUP_JOBS =
+2``), and the power recovery's group ran its window, whole-run and
+baseline runs three at a time. Every configuration gave SIGNOFF PASS, as
+the table below gives with sign-off's own figures.
+
+======================  ========  ======  ========  =======  =======
+Configuration           Verdict   Passed  Setup     Hold     IR drop
+======================  ========  ======  ========  =======  =======
+``ctn_slice``           PASS      29      +36.2 ps  +10.1    0.30%
+``tobago_ctn``          PASS      30      +64.2 ps  +12.7    1.95%
+``ctn_slice_eco``       PASS      30      +27.2 ps  +10.1    0.30%
+``tobago_ctn_eco``      PASS      31      +64.2 ps  +12.7    1.95%
+``ctn_slice_compact``   PASS      29      +19.3 ps  +9.5     0.29%
+``tobago_ctn_compact``  PASS      30      +37.8 ps  +12.6    2.06%
+``ctn_slice_1250``      PASS      29      +40.9 ps  +10.0    0.32%
+``tobago_ctn_1250``     PASS      30      +24.1 ps  +9.4     1.87%
+``ctn_slice_rf``        PASS      29      +27.6 ps  +6.8     0.22%
+``tobago_ctn_rf``       PASS      30      +16.9 ps  +10.7    1.30%
+``ctn_slice_metal``     PASS      30      +27.1 ps  +10.1    0.30%
+``tobago_ctn_metal``    PASS      31      +64.2 ps  +12.7    1.95%
+``ctn_slice_lp``        PASS      29      +41.5 ps  +10.3    0.44%
+``tobago_ctn_lp``       PASS      30      +48.5 ps  +12.2    1.88%
+``ctn_slice_lp_run``    PASS      29      +41.5 ps  +10.3    0.26%
+``ctn_slice_lp_base``   PASS      29      +27.1 ps  +10.1    0.55%
+======================  ========  ======  ========  =======  =======
+
+The top's whole-run and baseline power runs (``--only power``) gave
+240.77 and 407.43 mW, as recorded. The savings check passed at both
+levels, and failed on each of its three faulty reports:
+
+.. code-block:: text
+
+   PASS total power saving 12.39 mW, at least 11.0 mW
+   PASS cell power 11.594 mW, baseline 11.879 mW
+   PASS total power saving 72.70 mW, at least 65.0 mW
+   PASS cell power 7.916 mW, baseline 8.353 mW
+
+Every own check of every release passed, and each bad input failed its
+check. Flat timing gave +20.3, +28.0, +14.2, +28.8, +9.1, +20.3 and
++32.3 ps of setup for the late change, the closed design, the compact
+derivative, the speed grade, the register-file derivative, the hold and
+the power recovery, with 9.4 to 10.8 ps of hold. All 26 scan shift runs
+shifted every chain (4 of 4 in the slices, 24 of 24 at the tops), all 26
+four-state reset runs on the releases' RTL and netlists passed, 11
+equivalence proofs gave EQUIVALENT and release 1.0's slice was shown
+unequal to the hold's RTL, as it must be. The hold's 7 mutants and 38 of
+the power recovery's 41 were caught, with the same 3 listed, and the three
+new targets of section 1 failed each bad input. Some checks ran twice,
+once for a hand-off set and once in their release's group.
+
+The DEF, netlist, SPEF and GDS of the 14 levels are byte for byte those of
+the recorded runs' build folder (56 files). The hand-off sets of release
+1.0, the register-file derivative and the power recovery (46 files each)
+are identical to those kept there. The sets of the compact derivative, the
+speed grade and the hold were not kept in that folder and were not
+compared. Every figure that runs/signoff.csv records matched to its six
+digits, so each run's record check passed and the file is unchanged, and
+the setup, hold and drop of every configuration are those that the
+release notes give.
+
+The lowest free memory seen in the run was 2.0 GB of 48 GB, at about
+09:50 UTC, when the tops' DRC overlapped with the power recovery's three
+runs. Seven groups of two jobs are therefore at the limit of this machine.
+
+3. Not run
+==========
+
+The release bars (``signoff run --release``) were not run again, since
+``make signoff`` does not run them. ``tb/run.sh``'s two-state runs had no
+bad input of the kind of section 1. DRC is sampled, as in each release.

@@ -446,7 +446,8 @@ minutes to lower its sign-off jobs from 8 a run to 3, and the second went
 on from its stamps and took 105 minutes. The DEF, netlist and SPEF of release 1.0's, the late change's, the
 hold's and the release's levels (28 files) were identical to those of the
 recorded runs. ``make signoff`` of all fourteen configurations from a
-clean checkout was not run.
+clean checkout was not run for the release. It was run later on commit
+c122b32 and passed (record "Hand-off: failure reports and make signoff").
 
 10. Not checked
 ===============

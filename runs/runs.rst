@@ -64,6 +64,20 @@ LP load ratio 0.9      ``ctn_slice``   routed         +35.0     0.0       +10.8 
 LP default tree        ``tobago_ctn``  routed         +24.9     0.0       +14.1          n/a       0         not taken
 LP load ratio 0.9      ``tobago_ctn``  routed         +52.4     0.0       +13.2          n/a       0         not taken
 LP views trimmed       ``tobago_ctn``  routed         +40.4     0.0       +12.0          2         0         3,085.4
+Rebuild 1.0 closed     ``ctn_slice``   sign-off       +36.2     0.0       +10.1          n/a       0         1,998.3
+Rebuild 1.0 closed     ``tobago_ctn``  sign-off       +64.2     0.0       +12.7          n/a       0         3,259.0
+Rebuild 1.0 ECO        ``ctn_slice``   sign-off       +27.2     0.0       +10.1          n/a       0         1,999.9
+Rebuild 1.0 ECO        ``tobago_ctn``  sign-off       +64.2     0.0       +12.7          n/a       0         3,259.0
+Rebuild 1.1            ``ctn_slice``   sign-off       +19.3     0.0       +9.5           n/a       0         1,991.8
+Rebuild 1.1            ``tobago_ctn``  sign-off       +37.8     0.0       +12.6          n/a       0         3,355.0
+Rebuild 1.2            ``ctn_slice``   sign-off       +40.9     0.0       +10.0          n/a       0         1,993.7
+Rebuild 1.2            ``tobago_ctn``  sign-off       +24.1     0.0       +9.4           n/a       0         3,331.7
+Rebuild 1.3            ``ctn_slice``   sign-off       +27.6     0.0       +6.8           n/a       0         1,994.5
+Rebuild 1.3            ``tobago_ctn``  sign-off       +16.9     0.0       +10.7          n/a       0         3,203.1
+Rebuild 1.4            ``ctn_slice``   sign-off       +27.1     0.0       +10.1          n/a       0         1,999.9
+Rebuild 1.4            ``tobago_ctn``  sign-off       +64.2     0.0       +12.7          n/a       0         3,259.0
+Rebuild 1.5            ``ctn_slice``   sign-off       +41.5     0.0       +10.3          n/a       0         1,982.2
+Rebuild 1.5            ``tobago_ctn``  sign-off       +48.5     0.0       +12.2          n/a       0         3,085.4
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -138,6 +152,13 @@ looser slew aim of its tree, and the top with the default tree, with the
 looser aim, and on the slice views that drop the pin windows' slivers,
 which is the layout released. The pictures ``ctn_slice_lp_gates.png`` and
 ``tobago_ctn_lp_gates.png`` show the gates and the gated clock wires.
+
+The record "Hand-off: failure reports and make signoff" gives the rebuild
+rows: ``make signoff`` of commit c122b32 from a clean checkout, which
+rebuilt every level of releases 1.0 to 1.5. Their figures are sign-off's
+own (setup at SS with OCV, hold at FF, the router's markers and the cell
+area that sign-off counts), for layouts identical to those of each
+release's recorded runs.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 floorplans of the routed levels: the slices with their orientation, the
