@@ -90,6 +90,12 @@ empty folder, with the commands below. It started at 08:08 UTC, ended at
    ln -s /var/cache/EMPTY_FOLDER build
    HOME=EMPTY_HOME make signoff
 
+A first start with an emptied environment (``env -i``) stopped at once,
+since synthesis reads the flow scripts' folder from ``FLOW_HOME``. The run
+was started again in the machine's environment with HOME alone emptied, as
+a user of this machine would run it, and the README now names both
+variables.
+
 In its first 44 minutes it rebuilt releases 1.0 to 1.5 from the sources to
 GDS and built the six hand-off sets one at a time, each with the own
 checks on which its set depends. It then signed off the seven groups side
