@@ -18,6 +18,31 @@ model-check:
 	$(PYTHON) model/ctn_model.py --tracking
 
 # ----------------------------------------------------------------------------
+# Port masks of the resets
+# ----------------------------------------------------------------------------
+# The bench's resets run, in the four-state simulator, passes on the RTL and
+# fails on a copy whose readies and tile_valid lack their masks, for each of
+# the three outputs' reasons.
+RESET_MASK_DIR    := $(BUILD_ROOT)/reset_mask
+RESET_MASK_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+RESET_MASK_RUN     = $(CURDIR)/tools/four_state_sim.sh tb/tobago_ctn_tb.f tobago_ctn_tb 1 1 +test=resets +seed=1 \
+  +period_ns=$(RESET_MASK_PERIOD)
+
+.PHONY: reset-mask-fault
+reset-mask-fault:
+	@rm -rf $(RESET_MASK_DIR) && mkdir -p $(RESET_MASK_DIR)/unmended
+	@cp -r rtl tb tests $(RESET_MASK_DIR)/unmended/
+	patch -s -p1 -d $(RESET_MASK_DIR)/unmended < tests/cases/reset_mask_unmended.patch
+	$(RESET_MASK_RUN) > $(RESET_MASK_DIR)/mended.log 2>&1
+	test "$$(grep -v '^- ' $(RESET_MASK_DIR)/mended.log | grep -v '^\[' | tail -n 1)" = "BENCH PASS"
+	! grep -q 'BENCH FAIL' $(RESET_MASK_DIR)/mended.log
+	! (cd $(RESET_MASK_DIR)/unmended && $(RESET_MASK_RUN)) > $(RESET_MASK_DIR)/unmended.log 2>&1
+	grep -q 'tile_valid is not low while the core is in reset' $(RESET_MASK_DIR)/unmended.log
+	grep -q 'det_ready is not low while the core is in reset' $(RESET_MASK_DIR)/unmended.log
+	grep -q 'an AXI ready is not low while a domain is in reset' $(RESET_MASK_DIR)/unmended.log
+	@echo "the resets run passed on the RTL and failed on it without the port masks, for each of the three"
+
+# ----------------------------------------------------------------------------
 # Sign-off groups of every landing
 # ----------------------------------------------------------------------------
 # The bench, mutants and coverage of both levels, each run in a folder of
@@ -34,7 +59,7 @@ ci-early: $(BUILD_ROOT)/ctn_slice/8_detail_place.def $(BUILD_ROOT)/tobago_ctn/sy
 	$(SIGNOFF) run signoff/ctn_slice.toml --early $(BUILD_ROOT)/ctn_slice/8_detail_place.def -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tobago_ctn.toml --early $(BUILD_ROOT)/tobago_ctn/synth.v -j $(SIGNOFF_JOBS)
 
-CI_TARGETS += model-check ci-bench ci-early
+CI_TARGETS += model-check reset-mask-fault ci-bench ci-early
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

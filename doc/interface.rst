@@ -53,8 +53,10 @@ Port                Dir  Width  Function
 ``det_sof``         in   1      first word of a time sample
 ==================  ===  =====  ==============================================
 
-``det_ready`` is low while the core is in reset, while the run bit is
-clear, while a framing error fills the rest of a time sample, and while the
+``det_ready`` is low while the core is in reset (from the third ``clk``
+edge after ``rst_n`` falls, the edge at which the core's registers take
+their reset; Tobago-CTN design specification, section 9), while the run bit
+is clear, while a framing error fills the rest of a time sample, and while the
 word in the input register waits for a free beam. A word is otherwise
 accepted within a few cycles.
 
@@ -77,7 +79,8 @@ Port                Dir  Width  Function
 Word 16q + j of the tile of beam b carries channels 32q + 2j and
 32q + 2j + 1. Samples are the 8-bit two's complement codes of the
 specification (Tobago-CTN design specification, section 4.3).
-``tile_valid`` is low while the core is in reset.
+``tile_valid`` is low while the core is in reset, from the third ``clk``
+edge after ``rst_n`` falls.
 
 1.4 AXI4-Lite control
 ---------------------
@@ -110,7 +113,9 @@ Port                  Dir  Width  Function
 The slave handles one transaction at a time. A write needs both its address
 and its data, which may arrive in either order. When a read address and a
 complete write are both waiting, the write is taken first. The ready
-outputs are low while either domain is in reset. A response is held until
+outputs are low while either domain is in reset: at every ``axi_aclk`` edge
+from the third after ``axi_aresetn`` falls, and from the first at or after
+the third ``clk`` edge after ``rst_n`` falls. A response is held until
 it is accepted.
 
 2 Registers

@@ -8,6 +8,7 @@ module axil_slave
   input  logic                       axi_clk,
   input  logic                       axi_rst_n,
   input  logic                       core_rst_n,
+  input  logic                       core_sync_n,
 
   // AXI4-Lite
   input  logic                       s_axi_awvalid,
@@ -207,6 +208,31 @@ module axil_slave
   // Readies are registered, so each looks at the state of the next cycle.
   // They are high only while the slave is idle, that channel is empty and
   // neither domain is in reset.
+  //
+  // The registers fall one AXI edge after a reset reaches the logic behind
+  // them, so each port is also masked. axi_rst_n masks the AXI reset from
+  // the edge at which it clears the slave. The core's logic takes its reset
+  // at the third core_clk edge after rst_n falls, from its second reset flop,
+  // which a port of axi_clk cannot wait for: that flop may change between
+  // two AXI edges. core_up takes the core synchronizer's output, which the
+  // first of the core's two reset flops takes at the same edge, at every AXI
+  // edge, so the readies are low from the first AXI edge at or after the
+  // core's reset edge, and the mask changes only at AXI edges.
+  logic core_up;
+  logic ready_mask;
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+
+  always_ff @(posedge axi_clk) begin
+    core_up <= core_sync_n;
+  end
+
+  assign ready_mask    = axi_rst_n && core_up;
+  assign s_axi_awready = awready_q && ready_mask;
+  assign s_axi_wready  = wready_q && ready_mask;
+  assign s_axi_arready = arready_q && ready_mask;
+
   logic request_next;
   logic bvalid_next;
   logic rvalid_next;
@@ -227,13 +253,13 @@ module axil_slave
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
-      s_axi_arready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
     end else begin
-      s_axi_awready <= accepting && aw_free_next;
-      s_axi_wready  <= accepting && w_free_next;
-      s_axi_arready <= accepting && ar_free_next;
+      awready_q <= accepting && aw_free_next;
+      wready_q  <= accepting && w_free_next;
+      arready_q <= accepting && ar_free_next;
     end
   end
 

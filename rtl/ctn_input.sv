@@ -58,7 +58,9 @@ module ctn_input
   logic [DET_BITS-1:0]        head_data;
   logic                       head_sof;
 
-  assign accept = det_valid && det_ready;
+  // The input's registers reset at the edge at which the port is masked, so
+  // the handshake is taken from the ready register itself.
+  assign accept = det_valid && ready_q;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     clock_gate u_slot_gate (
@@ -235,7 +237,10 @@ module ctn_input
   // The ready register looks one cycle ahead. It is low when both slots will
   // be taken, when a fill runs, or when the next head word will wait for its
   // beam. A word at the start of a sample may be discarded, so it is never
-  // predicted to wait.
+  // predicted to wait. The register falls one edge after the reset reaches
+  // this unit, so the port is also masked by the reset itself: det_ready is
+  // low at every edge at which the input's registers take their reset.
+  logic       ready_q;
   logic [1:0] slots_used;
   logic [1:0] slots_next;
   logic       next_waits;
@@ -246,10 +251,12 @@ module ctn_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      det_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      det_ready <= run_next && slots_next != 2'd2 && !filling_next && !next_waits;
+      ready_q <= run_next && slots_next != 2'd2 && !filling_next && !next_waits;
     end
   end
+
+  assign det_ready = ready_q && rst_n;
 
 endmodule

@@ -174,17 +174,24 @@ module tile_reader
     end
   end
 
+  // The output register falls one edge after the reset reaches the reader,
+  // so the port is also masked by the reset itself: tile_valid is low at
+  // every edge at which the reader's registers take their reset. The
+  // reader's own terms take the register, which resets at that edge.
+  logic valid_q;
+
   assign word_ready = buffer_full[drain_buffer];
-  assign advance    = !tile_valid || tile_ready;
+  assign advance    = !valid_q || tile_ready;
+  assign tile_valid = valid_q && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_valid   <= 1'b0;
+      valid_q      <= 1'b0;
       drain_buffer <= 1'b0;
       drain_word   <= '0;
       drain_quad   <= '0;
     end else if (advance) begin
-      tile_valid <= word_ready;
+      valid_q <= word_ready;
       if (word_ready) begin
         drain_word <= drain_word + 1'b1;
         if (drain_word == LAST_QUAD_WORD) begin
@@ -248,7 +255,7 @@ module tile_reader
     if (!rst_n) begin
       tile_sent <= 1'b0;
     end else begin
-      tile_sent <= tile_valid && tile_ready && tile_last;
+      tile_sent <= valid_q && tile_ready && tile_last;
     end
   end
 

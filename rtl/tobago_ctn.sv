@@ -120,6 +120,7 @@ module tobago_ctn
     .axi_clk         (axi_aclk),
     .axi_rst_n       (axi_rst_n),
     .core_rst_n      (core_rst_n),
+    .core_sync_n     (core_sync_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
