@@ -31,6 +31,13 @@ TOP_CHAINS    ?= $(BUILD_ROOT)/tobago_ctn/6_scan_stitch.chains
 SLICE_LEF     ?= $(BUILD_ROOT)/ctn_slice/views/ctn_slice.lef
 SLICE_LEVEL   ?= ctn_slice
 
+# Levels whose settings give the scan ports and chains of the full-scan check
+SCAN_SLICE_LEVEL ?= $(SLICE_LEVEL)
+SCAN_TOP_LEVEL   ?= tobago_ctn
+
+# Views of the macros for the full-scan check of the routed layouts
+SCAN_LEFS ?= $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef))
+
 # Feed points of the drop analyses: committed in signoff/, written again by
 # make final from the routed top.
 SOURCES_DIR   ?= signoff
@@ -68,10 +75,10 @@ endef
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: checks check-scan check-four-state check-flat check-vt check-channels check-sources
+.PHONY: checks check-scan check-full-scan check-four-state check-flat check-vt check-channels check-sources
 .PHONY: check-scan-slice check-scan-top check-four-state-rtl check-four-state-netlist check-flat-estimate
 
-checks: check-scan check-four-state check-flat check-vt check-channels check-sources
+checks: check-scan check-full-scan check-four-state check-flat check-vt check-channels check-sources
 
 check-scan: check-scan-slice check-scan-top
 
@@ -82,6 +89,17 @@ check-scan-slice:
 check-scan-top:
 	$(call scan_check,$(CHECKS_DIR)/scan/tobago_ctn,--top tobago_ctn --netlist $(TOP_NETLIST) \
 	  --chains $(TOP_CHAINS) --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS))
+
+# Full scan on the routed layouts: every flop that carries logic, but the
+# clock gates and reset synchronizers, is a scan flop on a chain.
+check-full-scan:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --scan-only --level $(SCAN_SLICE_LEVEL) --def $(SLICE_DEF) \
+	  $(addprefix --lef ,$(SCAN_LEFS)) > $(CHECKS_DIR)/full_scan_slice.txt 2>&1 || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --scan-only --level $(SCAN_TOP_LEVEL) --def $(TOP_DEF) \
+	  $(addprefix --lef ,$(SCAN_LEFS) $(SLICE_LEF)) > $(CHECKS_DIR)/full_scan_top.txt 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/full_scan_slice.txt $(CHECKS_DIR)/full_scan_top.txt; exit $$status
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -134,6 +152,10 @@ checks-faults:
 	! $(CHECK_MAKE) check-scan-slice SLICE_NETLIST=$(FAULTS_DIR)/scan_broken.v
 	grep -Eq '^ +0 .* FAIL$$' $(FAULTS_DIR)/scan/ctn_slice/report.txt
 	grep -Eq '^ +1 .* FAIL$$' $(FAULTS_DIR)/scan/ctn_slice/report.txt
+	$(PYTHON) tests/cases/full_scan_plain_flop.py $(SLICE_DEF) $(FAULTS_DIR)/plain_flop.def
+	! $(CHECK_MAKE) check-full-scan SLICE_DEF=$(FAULTS_DIR)/plain_flop.def
+	grep -q 'spare_flop_fault is a plain flop that carries logic' $(FAULTS_DIR)/full_scan_slice.txt
+	grep -q '^PASS scan chains' $(FAULTS_DIR)/full_scan_top.txt
 	$(PYTHON) tests/cases/four_state_lost_reset.py rtl $(FAULTS_DIR)/rtl
 	! $(CHECK_MAKE) check-four-state-rtl FOUR_STATE_RTL=$(FAULTS_DIR)/rtl
 	grep -q '^FAIL det_ready unknown' $(FAULTS_DIR)/four_state/rtl/report.txt

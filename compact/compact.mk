@@ -243,7 +243,7 @@ compact-checks: compact $(COMPACT_SLICE_DIR)/routed/reports/equivalence.txt comp
 	  SLICE_NETLIST=$(COMPACT_SLICE_DIR)/final.v TOP_NETLIST=$(COMPACT_TOP_DIR)/final.v \
 	  SLICE_DEF=$(COMPACT_SLICE_DIR)/final.def TOP_DEF=$(COMPACT_TOP_DIR)/final.def \
 	  SLICE_CHAINS=$(COMPACT_SLICE_DIR)/6_scan_stitch.chains TOP_CHAINS=$(COMPACT_TOP_DIR)/6_scan_stitch.chains \
-	  SLICE_LEF=$(COMPACT_SLICE_DIR)/views/ctn_slice.lef SLICE_LEVEL=ctn_slice_compact FOUR_STATE_RTL=$(ECO_SRC)/rtl \
+	  SLICE_LEF=$(COMPACT_SLICE_DIR)/views/ctn_slice.lef SLICE_LEVEL=ctn_slice_compact SCAN_TOP_LEVEL=tobago_ctn_compact FOUR_STATE_RTL=$(ECO_SRC)/rtl \
 	  SOURCE_LEVELS="ctn_slice_compact tobago_ctn_compact" \
 	  FLAT_ARGS="--top-netlist $(COMPACT_TOP_DIR)/final.v --slice-netlist $(COMPACT_SLICE_DIR)/final.v \
 	    --top-spef $(COMPACT_TOP_DIR)/final.spef --slice-spef $(COMPACT_SLICE_DIR)/final.spef" \

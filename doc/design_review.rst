@@ -27,7 +27,9 @@ wiring, the changes of ALPHA and the frozen rules were worked through on
 the released sources and records. Findings 37 and 38 come from a review of
 the plan of the power recovery (section 20), in which streaming, statistics
 accesses, tile reads meeting writes, framing errors, each reset, scan and
-the run bit were worked through and the savings computed again.
+the run bit were worked through and the savings computed again. Findings
+39 and 40 come from a reading of the released RTL's reset entry, cycle by
+cycle, and of the layouts after the late change against the scan rule.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +405,40 @@ the run bit were worked through and the savings computed again.
        on the release, with the macros' and the cells' parts of each in
        the record, and ``make lp-power``, which is seen to fail on faulty
        reports (``make lp-power-faults``)
+   * - 39
+     - ``det_ready``, ``tile_valid`` and the three AXI readies are
+       registers cleared by the reset that clears the logic behind them, so
+       each is still high at the edge at which that logic takes its reset:
+       a detector word, a tile word or an AXI address or data is taken
+       while its receiver is reset. The core reset reached the AXI readies
+       only through their next state, one AXI edge later still.
+     - high
+     - Each of the five ports is masked by a reset term (section 9):
+       ``det_ready`` and ``tile_valid`` by the core reset from its second
+       flop, the AXI readies by the AXI reset from its second flop and by
+       ``core_up``, an ``axi_aclk`` flop that takes the core
+       synchronizer's output, so that no AXI output path starts on a
+       ``core_clk`` edge between two AXI edges. The slave's handshake
+       terms take the masked readies. Every release and derivative shares
+       the files, and the speed grade's tile reader patch carries the mask.
+     - the locked bench's ``resets`` run (outputs checked from the third
+       edge of a reset) on the RTL and on every release's netlists, and
+       ``make reset-mask-fault``, which sees the run fail on the RTL
+       without the masks for each of the three outputs' reasons
+   * - 40
+     - The late change carried the clip flag from L7 to L10 on the spare
+       plain flops after the scan stitch: 8 flops a slice, 32 in the chip,
+       on no chain, gating the statistics write enable, so a stuck-at fault
+       there escaped production test. The floorplan check exempted
+       instances named ``spare_`` and ran on the placed layout only.
+     - high
+     - The late change adds four scan flops a lane for the flag, stitched
+       into the nearest chain link on their clock leaf (section 11); the
+       spare flops stay free. The full-scan check (section 10) runs on
+       every released layout and fails on any plain flop that carries
+       logic, whatever its name.
+     - ``make check-full-scan`` in the own checks of every release (the
+       late change and the metal edit included), seen to fail on a layout
+       whose scan flop is made a plain flop under a spare's name
+       (``make checks-faults``), and the scan shift check on the chains
+       after the late change

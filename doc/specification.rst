@@ -343,10 +343,34 @@ entry must be preloaded before the run bit is first set.
 
 Both resets assert asynchronously into ``reset_sync`` and release
 synchronously. The synchronizer's output then passes two ordinary flops of
-its domain, and every synchronous reset, every ready mask and every clock
-gate enable is driven from the second, so that the assertion is clocked too.
-The core reset reaches the slices through one more register in the top and
-one in the slice. In ``test_mode`` the synchronized resets are replaced by
+its domain, and every synchronous reset and every clock gate enable is
+driven from the second, so that the assertion is clocked too: a unit's
+registers take their reset at the third edge of their clock after the reset
+port falls. The core reset reaches the slices through one more register in
+the top and one in the slice.
+
+A ready or valid register of a port falls one edge after the reset that
+clears it, so every such port is also masked by a reset term that is low at
+each edge at which the logic behind the port is in reset:
+
+==============================  =============================================
+Port                            Mask
+==============================  =============================================
+``det_ready``, ``tile_valid``   the core reset from the second flop, ANDed
+                                with the port's register
+``s_axi_awready``,              the AXI reset from its second flop, and
+``s_axi_wready``,               ``core_up``, an ``axi_aclk`` flop that takes
+``s_axi_arready``               the core synchronizer's output at every AXI
+                                edge
+==============================  =============================================
+
+The core's second flop may change between two ``axi_aclk`` edges, and an
+AXI output budget leaves no time for a path that starts there, so the AXI
+readies take the core reset from ``core_up``. It samples the synchronizer's
+output at the edge at which the core's first reset flop does when that edge
+is an AXI edge, so the readies are low from the first AXI edge at or after
+the core's reset edge, and the mask changes only at AXI edges. The slave's
+own handshake terms take the masked readies. In ``test_mode`` the synchronized resets are replaced by
 their ports, through ``reset_bypass``, an AND-OR kit cell and an inverter.
 Built from cells, the selection gives the raw reset no timing arc while
 ``test_mode`` is held at 0, so that sign-off's crossing check can see that
@@ -384,6 +408,16 @@ about 1,000 flops: four in each slice and eight at the top (seven on
 ``core_clk``, one on ``axi_clk``), 24 in all. No chain ends on a
 synchronizer stage, and the synchronizer flops are not scanned.
 
+Every flop but the synchronizers' set/reset flops (and the latches inside
+the clock gates) is a scan flop on a chain in every released layout,
+including those that an edit made after routing: the late change adds its
+clip-flag flops as scan flops and stitches them into a chain (section 11).
+The spare flops placed beside each lane's write-enable logic are plain
+flops with their inputs tied and no load; they carry no logic, and a change
+that takes one into use must stitch it in or replace it by a scan flop. The
+full-scan check of every released layout fails on any plain flop that
+carries logic, whatever its name.
+
 11 Late change
 ==============
 
@@ -414,7 +448,11 @@ sample
 The lane still computes the update of a clipped sample, but its write to
 the bank is not made. The clip flag that leaves the lane at L6 is carried
 to L10 beside the banks, where it gates the write enable, and the code is
-set to zero as it enters the output register at L6.
+set to zero as it enters the output register at L6. In the ECO the flag
+rides four scan flops a lane, new cells beside the spare cells, each behind
+a spare inverter; they are stitched into the nearest scan chain link whose
+first flop shares their clock leaf, so each slice chain that takes them
+grows by four flops.
 
 An entry whose samples all clip is then never updated again. A constant
 channel at a shift of 0 drives its variance to zero once its mean equals
@@ -1079,8 +1117,8 @@ In the RTL the flag that the late change carries from L6 to L10 becomes a
   clipped_l7 <= clipped_l6 | (ewma_shift_l6 == 0)
 
 The code and ``out_clip`` at L6 are untouched. The flag flops from L7 to
-L10 are the late change's spare DFFHQN flops, each with an inverter in
-front of it, so that each QN carries the inverted flag, and the write
+L10 are the four scan flops that the late change adds to each lane, each
+with a spare inverter in front of it, so that each QN carries the inverted flag, and the write
 enable is NAND2(valid, clipped_l10_n). The shift registers are scan flops
 with only QN, so their nets carry !s0 to !s3, and ``clipped_l6`` gives
 ``clip_state_n``. The hold is wired from spare gates of each lane as the

@@ -50,11 +50,13 @@ ECO_SLICE_COMMON := flow/common.tcl flow/save.tcl flow/supplies.tcl flow/levels/
 
 $(ECO_SLICE)/edit.sha: $(SLICE_DIR)/final.def FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@$(STAMP) $@ $< $(SLICE_DIR)/final.odb eco/slice_plan.py eco/slice_edit.tcl flow/layout_db.py flow/settings.py $(ECO_SLICE_COMMON)
+	@$(STAMP) $@ $< $(SLICE_DIR)/final.odb $(SLICE_DIR)/6_scan_stitch.chains eco/slice_plan.py eco/slice_edit.tcl \
+	  flow/layout_db.py flow/settings.py $(ECO_SLICE_COMMON)
 
 $(ECO_SLICE)/2_edit.def: $(ECO_SLICE)/edit.sha
 	@echo "eco plan    $(@D)/1_plan.tcl"
-	@$(STAGE_ENV) STAGE_IN=$(SLICE_DIR)/final.def STAGE_OUT=$(@D)/1_plan $(ODB_PYTHON) eco/slice_plan.py \
+	@$(STAGE_ENV) STAGE_IN=$(SLICE_DIR)/final.def CHAINS_IN=$(SLICE_DIR)/6_scan_stitch.chains STAGE_OUT=$(@D)/1_plan \
+	  $(ODB_PYTHON) eco/slice_plan.py \
 	  > $(@D)/logs/1_plan.log 2>&1 || { tail -20 $(@D)/logs/1_plan.log; exit 1; }
 	@grep "^lane" $(@D)/logs/1_plan.log
 	$(call layout_run,eco/slice_edit.tcl,$(SLICE_DIR)/final.odb,$(@D)/2_edit,PLAN=$(@D)/1_plan.tcl CORNERS="slow fast")
@@ -149,8 +151,11 @@ eco: eco-slice eco-top
 # ----------------------------------------------------------------------------
 # Own checks of the layouts after the late change
 # ----------------------------------------------------------------------------
-# The scan chains and the feed points are the closed layouts', which the
-# late change keeps.
+# The slice's scan chains are those that the edit's plan wrote, with the
+# clip flag's flops in them; the top's chains and the feed points are the
+# closed layouts', which the late change keeps.
+ECO_SLICE_CHAINS := $(ECO_SLICE)/1_plan.chains
+
 ECO_CHECKS_DIR := $(BUILD_ROOT)/checks_eco
 
 .PHONY: eco-checks
@@ -158,7 +163,7 @@ eco-checks: eco $(ECO_SLICE)/reports/equivalence.txt $(SUPPLY_POINTS)
 	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SLICE_NETLIST=$(ECO_SLICE)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
 	  SLICE_DEF=$(ECO_SLICE)/final.def TOP_DEF=$(ECO_TOP)/final.def SLICE_LEF=$(ECO_SLICE)/views/ctn_slice.lef \
-	  FOUR_STATE_RTL=$(ECO_SRC)/rtl \
+	  SLICE_CHAINS=$(ECO_SLICE_CHAINS) FOUR_STATE_RTL=$(ECO_SRC)/rtl \
 	  FLAT_ARGS="--top-netlist $(ECO_TOP)/final.v --slice-netlist $(ECO_SLICE)/final.v \
 	    --top-spef $(ECO_TOP)/final.spef --slice-spef $(ECO_SLICE)/final.spef" \
 	  checks

@@ -253,7 +253,8 @@ lp-checks: lp lp-equivalence lp-bench lp-clock-watch-rtl lp-clock-watch-netlist 
 	  SLICE_NETLIST=$(LP_SLICE_DIR)/final.v TOP_NETLIST=$(LP_TOP_DIR)/final.v \
 	  SLICE_DEF=$(LP_SLICE_DIR)/final.def TOP_DEF=$(LP_TOP_DIR)/final.def \
 	  SLICE_CHAINS=$(LP_SLICE_DIR)/6_scan_stitch.chains TOP_CHAINS=$(LP_TOP_DIR)/6_scan_stitch.chains \
-	  SLICE_LEF=$(LP_SLICE_DIR)/views/ctn_slice.lef FOUR_STATE_RTL=$(LP_SRC)/rtl \
+	  SLICE_LEF=$(LP_SLICE_DIR)/views/ctn_slice.lef SCAN_SLICE_LEVEL=ctn_slice_lp SCAN_TOP_LEVEL=tobago_ctn_lp \
+	  FOUR_STATE_RTL=$(LP_SRC)/rtl \
 	  FLAT_ARGS="--top-netlist $(LP_TOP_DIR)/final.v --slice-netlist $(LP_SLICE_DIR)/final.v \
 	    --top-spef $(LP_TOP_DIR)/final.spef --slice-spef $(LP_SLICE_DIR)/final.spef" \
 	  checks

@@ -229,7 +229,7 @@ metal-checks: metal metal-equivalence metal-faults metal-gds-layers metal-patch-
 	$(MAKE) -f checks.mk --no-print-directory BUILD_ROOT=$(BUILD_ROOT) CHECKS_DIR=$(METAL_CHECKS_DIR) \
 	  SLICE_NETLIST=$(METAL_SLICE)/final.v TOP_NETLIST=$(METAL_TOP)/final.v \
 	  SLICE_DEF=$(METAL_SLICE)/final.def TOP_DEF=$(METAL_TOP)/final.def SLICE_LEF=$(METAL_SLICE)/views/ctn_slice.lef \
-	  FOUR_STATE_RTL=$(METAL_SRC)/rtl \
+	  SLICE_CHAINS=$(ECO_SLICE_CHAINS) FOUR_STATE_RTL=$(METAL_SRC)/rtl \
 	  FLAT_ARGS="--top-netlist $(METAL_TOP)/final.v --slice-netlist $(METAL_SLICE)/final.v \
 	    --top-spef $(METAL_TOP)/final.spef --slice-spef $(METAL_SLICE)/final.spef" \
 	  checks

@@ -56,7 +56,7 @@ rf-checks: rf $(RF_SUPPLY_POINTS) \
 	  SLICE_NETLIST=$(RF_SLICE_DIR)/final.v TOP_NETLIST=$(RF_TOP_DIR)/final.v \
 	  SLICE_DEF=$(RF_SLICE_DIR)/final.def TOP_DEF=$(RF_TOP_DIR)/final.def \
 	  SLICE_CHAINS=$(RF_SLICE_DIR)/6_scan_stitch.chains TOP_CHAINS=$(RF_TOP_DIR)/6_scan_stitch.chains \
-	  SLICE_LEF=$(RF_SLICE_DIR)/views/ctn_slice.lef SLICE_LEVEL=ctn_slice_rf FOUR_STATE_RTL=$(RF_SRC)/rtl \
+	  SLICE_LEF=$(RF_SLICE_DIR)/views/ctn_slice.lef SLICE_LEVEL=ctn_slice_rf SCAN_TOP_LEVEL=tobago_ctn_rf FOUR_STATE_RTL=$(RF_SRC)/rtl \
 	  SOURCE_LEVELS="ctn_slice_rf tobago_ctn_rf" \
 	  FLAT_ARGS="--top-netlist $(RF_TOP_DIR)/final.v --slice-netlist $(RF_SLICE_DIR)/final.v \
 	    --top-spef $(RF_TOP_DIR)/final.spef --slice-spef $(RF_SLICE_DIR)/final.spef" \

@@ -8,7 +8,10 @@ Reads the placed DEF, the cell and macro LEF views and the level's layout
 settings, and fails on any miss: utilization, macro keep-outs, macro
 orientations and pairing, the macro row's grid and write-mask ties where the
 level ties them, pin sides and layers, routing layers, and the scan chains as
-wired in the DEF (count, single clock, every scan flop on one)."""
+wired in the DEF (count, single clock, every scan flop on one, and every
+flop but the clock gates and reset synchronizers a scan flop, bar spares
+that carry no logic). --scan-only checks the scan chains alone, as on a
+routed layout."""
 
 import argparse
 import fnmatch
@@ -108,7 +111,9 @@ def read_def(path):
     nets = {}
     for item in parts.get("NETS", []):
         name = item.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
+        # The connections come before the first option; a routed net's wires
+        # follow in options of their own.
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", item, maxsplit=1)[0])
 
     rows = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;", text, re.M):
@@ -476,9 +481,44 @@ def check_scan(report, design, cells, config):
                 return None
         return None
 
-    scan_flops = {name for name, item in components.items() if "SI" in cells[item["master"]]["pins"]}
-    plain_flops = [name for name, item in components.items()
-                   if re.match(r"DFF[HL]QN", item["master"]) and not name.startswith("spare_")]
+    def tied(net):
+        """A net that only a tie cell drives, or no net."""
+        if net is None:
+            return True
+        source = driver(net)
+        return source is not None and source[0] != "PIN" and components[source[0]]["master"].startswith("TIE")
+
+    def carries_logic(inst):
+        """Whether a flop takes or gives a value: an input other than its
+        clock on a net that a tie cell does not drive, or a loaded output."""
+        pins = cells[components[inst]["master"]]["pins"]
+        for pin, direction in pins.items():
+            net = net_of.get((inst, pin))
+            if direction == "INPUT" and pin != "CLK" and not tied(net):
+                return True
+            if direction == "OUTPUT" and net is not None and (loads(net) or any(
+                    member[0] == "PIN" for member in pins_of_net.get(net, []))):
+                return True
+        return False
+
+    # Every standard cell with a clock pin is sequential. Clock gates and
+    # the reset synchronizers' set/reset flops are not scanned; any other
+    # flop that carries logic must be a scan flop on a chain, whatever its
+    # name. A flop that carries none (its inputs tied, its output unloaded)
+    # is a spare.
+    sequential = [name for name, item in components.items()
+                  if cells[item["master"]]["class"].startswith("CORE") and "CLK" in cells[item["master"]]["pins"]]
+    gates = [name for name in sequential if components[name]["master"].startswith("ICG")]
+    synchronizers = [name for name in sequential if name not in gates
+                     and {"SETN", "RESETN"} & set(cells[components[name]["master"]]["pins"])]
+    spares = [name for name in sequential if name not in gates and name not in synchronizers
+              and not carries_logic(name)]
+    scan_flops = {name for name in sequential if "SI" in cells[components[name]["master"]]["pins"]
+                  and name not in spares}
+    plain_flops = [name for name in sequential if name not in gates and name not in synchronizers
+                   and name not in spares and name not in scan_flops]
+    print(f"     flops: {len(scan_flops)} scan, {len(plain_flops)} plain carrying logic, "
+          f"{len(spares)} spare, {len(synchronizers)} synchronizer, {len(gates)} clock gates")
     expected = sum(int(count) for _, count in settings.pairs(config["scan_chains"]))
     bits = settings.split_list(config.get("scan_chain_bits", "")) or [str(index) for index in range(expected)]
     clocks = [port for port, count in settings.pairs(config["scan_chains"]) for _ in range(int(count))]
@@ -520,7 +560,9 @@ def check_scan(report, design, cells, config):
     for inst in sorted(scan_flops - seen)[:10]:
         problems.append(f"{unescape(inst)} is on no chain")
     for inst in plain_flops[:10]:
-        problems.append(f"{unescape(inst)} is a plain flop")
+        problems.append(f"{unescape(inst)} is a plain flop that carries logic")
+    if len(plain_flops) > 10:
+        problems.append(f"{len(plain_flops)} plain flops carry logic in all")
     report.check("scan chains", problems)
 
 
@@ -530,15 +572,19 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limits", help="limits file of the level, default signoff/LEVEL.limits.toml")
+    parser.add_argument("--scan-only", action="store_true",
+                        help="only the scan chains and full scan, as on a routed layout")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(kit, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += arguments.lef or os.environ.get("MACRO_LEFS", "").split()
     config = settings.level(arguments.level)
-    limits_file = arguments.limits or os.path.join(ROOT, "signoff", f"{arguments.level}.limits.toml")
-    with open(limits_file, "rb") as handle:
-        limits = tomllib.load(handle)
+    limits = None
+    if not arguments.scan_only:
+        limits_file = arguments.limits or os.path.join(ROOT, "signoff", f"{arguments.level}.limits.toml")
+        with open(limits_file, "rb") as handle:
+            limits = tomllib.load(handle)
 
     cells = read_lef(lefs)
     design = read_def(arguments.def_file)
@@ -547,6 +593,10 @@ def main():
         raise SystemExit(f"no LEF view of {' '.join(unknown)}")
 
     report = Report()
+    if arguments.scan_only:
+        check_scan(report, design, cells, config)
+        print(f"{report.passed} passed, {report.failed} failed")
+        return 1 if report.failed else 0
     check_utilization(report, design, cells, config)
     check_macros(report, design, cells, config)
     if "macro_tie_pin" in config:

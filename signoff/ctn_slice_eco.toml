@@ -30,19 +30,17 @@ defines  = ['CASES_DIR="build/eco/src/tests/cases"']
 # -----------------------------------------------------------------------------
 # Closed database
 # -----------------------------------------------------------------------------
-# The edit adds cells in the lanes and takes spare cells into use. Every
-# closed cell keeps its place.
+# The edit adds cells in the lanes and takes spare gates into use. Every
+# closed cell keeps its name and place.
 [frozen]
 start  = "build/ctn_slice/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_flop_lane*"]
-reason = "the spare flops take the names of the clip registers that they become, in place"
 
 # -----------------------------------------------------------------------------
 # Goals of the late change
 # -----------------------------------------------------------------------------
-# Nine new cells a lane, and the eight spare flops under their new names.
-# Each lane reroutes about thirty nets.
+# Thirteen new cells a lane: eight AND gates and a buffer or inverter at the
+# code register, and the clip flag's four scan flops.
 [[goal]]
 figure = "cells_added"
 max    = 26

@@ -289,7 +289,7 @@ speed-checks: speed $(SPEED_SUPPLY_POINTS) $(SPEED_SLICE_DIR)/routed/reports/equ
 	  SLICE_NETLIST=$(SPEED_SLICE_DIR)/final.v TOP_NETLIST=$(SPEED_TOP_DIR)/final.v \
 	  SLICE_DEF=$(SPEED_SLICE_DIR)/final.def TOP_DEF=$(SPEED_TOP_DIR)/final.def \
 	  SLICE_CHAINS=$(SPEED_SLICE_DIR)/6_scan_stitch.chains TOP_CHAINS=$(SPEED_TOP_DIR)/6_scan_stitch.chains \
-	  SLICE_LEF=$(SPEED_SLICE_DIR)/views/ctn_slice.lef SLICE_LEVEL=ctn_slice_1250 FOUR_STATE_RTL=$(SPEED_SRC)/rtl \
+	  SLICE_LEF=$(SPEED_SLICE_DIR)/views/ctn_slice.lef SLICE_LEVEL=ctn_slice_1250 SCAN_TOP_LEVEL=tobago_ctn_1250 FOUR_STATE_RTL=$(SPEED_SRC)/rtl \
 	  SOURCE_LEVELS="ctn_slice_1250 tobago_ctn_1250" \
 	  FLAT_ARGS="--top-netlist $(SPEED_TOP_DIR)/final.v --slice-netlist $(SPEED_SLICE_DIR)/final.v \
 	    --top-spef $(SPEED_TOP_DIR)/final.spef --slice-spef $(SPEED_SLICE_DIR)/final.spef" \
