@@ -95,7 +95,7 @@ endef
 .PHONY: signoff-run-closed signoff-run-eco signoff-run-compact signoff-run-1250 signoff-run-rf signoff-run-metal \
   signoff-run-lp
 signoff-run-closed:
-	$(call signoff_release,ctn_slice,tobago_ctn,checks sim-report-faults)
+	$(call signoff_release,ctn_slice,tobago_ctn,checks checks-faults sim-report-faults)
 signoff-run-eco:
 	$(call signoff_release,ctn_slice_eco,tobago_ctn_eco,eco-checks)
 signoff-run-compact:
