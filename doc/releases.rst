@@ -28,72 +28,82 @@ again from synthesis at release 1.0's outlines (specification, section 20).
 1 Release 1.0
 =============
 
-The design after the late change is release 1.0 of Tobago-CTN. Both levels
-of the closed design and of the late change give SIGNOFF PASS, in whole
-runs with the outline goals and in runs of the release bars, and every own
-check passes on both sets of layouts. The figures below come from the
-runs of commit d6faa19 named in the table's source column, whose records
-are in runs/.
-
-``make signoff`` in a fresh clone of commit d6faa19, with an empty build
-folder and an empty HOME, rebuilt both closed levels and the late change
-from the sources to GDS and the hand-off set. It gave SIGNOFF PASS for
-``ctn_slice``, ``tobago_ctn``, ``ctn_slice_eco`` and ``tobago_ctn_eco``,
-and every own check of both sets of layouts passed, in 61 minutes. Its
-layouts were identical to those of the recorded runs. The release bars
-(``signoff run --release``) pass on all four configurations (records "Late
-change on the closed design" and "Closure: outline goals and release
-bars" in runs/). Later commits add the compact derivative and the speed
-grade, and give the constraints and two stage scripts settings whose
-defaults are release 1.0's. Release 1.0's layouts rebuilt from them are
-identical to those signed off (sections 3 and 4).
+The design after the late change is release 1.0 of Tobago-CTN, first made
+at commit d6faa19 (records "Late change on the closed design" and
+"Closure: outline goals and release bars" in runs/). Its layouts were built
+again at commit c7b9896, which masks ``det_ready``, ``tile_valid`` and the
+AXI readies at the edge at which a reset acts (specification, section 9)
+and carries the late change's clip flag on four scan flops a lane, stitched
+into the slice's chains (specification, sections 10 and 11). The closed
+slice and the slice after the late change give SIGNOFF PASS on those
+layouts, and every own check passes on both sets (record "Reset masks and
+full scan"). The whole sign-off runs of both tops had not finished when
+these notes were written: every check that had ended passed, and their
+figures below come from those runs' own timing and drop reports (section
+7.8). The top's layout after the late change is that of release 1.4's
+top, whose run passed, with the slice views before the hold. The closed
+slice takes nothing from the change, and its layout and figures are those
+recorded before it. The release bars (``signoff run --release``) were last
+run at commit d6faa19, before the change.
 
 The table below gives each target of the specification against the figure
 of the design after the late change, with the run that gave it. "Slice
 run" and "top run" are the whole sign-off runs of the ECO configurations
-(record "Late change on the closed design"), and "own check" is ``make
-eco-checks`` on the ECO layouts.
+on the layouts of commit c7b9896, and "own check" is ``make eco-checks`` on
+those layouts.
 
 ================================  ================  =======================  ===============
 Target                            Limit             Measured                 Source
 ================================  ================  =======================  ===============
 Core clock, setup at SS with OCV  0.8889 ns         +27.2 ps slice,          slice run,
-                                                    +64.2 ps top             top run
-Hold at FF                        >= 0              +10.1 ps slice,          slice run,
-                                                    +12.7 ps top             top run
+                                                    +61.2 ps top             top run
+Hold at FF                        >= 0              +5.0 ps slice,           slice run,
+                                                    +10.5 ps top             top run
 Throughput                        >= 8.0 samples    8.0 samples per cycle    bench workload
                                   per cycle
 Lane latency                      <= 10 cycles      6 cycles                 RTL assertion
-SLVT share                        <= 32% a level    7.4% slice, 11.1% top    own check
+SLVT share                        <= 32% a level    7.4% slice, 11.2% top    own check
 Slice utilization                 56% at start      56.2% placed, 57.8%      own check
                                                     routed
 Outline, slice                    13,226 um2        13,225 um2               slice run
 Outline, top                      97,117 um2        97,116 um2               top run
-Flat timing, both levels          >= 0              +20.3 ps setup, +10.1    own check
+Flat timing, both levels          >= 0              +20.3 ps setup, +6.4     own check
                                                     ps hold
 Channels between slices           <= 10 um          9.72 um                  own check
 Static IR drop, slice             <= 0.75%          0.30%                    slice run
 Static IR drop, top               <= 2.25%          1.95%                    top run
-DRC, LVS, routing                 clean             clean at both levels     both runs
+DRC, LVS, routing                 clean             clean slice; top LVS     both runs
+                                                    and routing clean, DRC
+                                                    not finished
 Coverage, lines and branches      >= 90%            100%, 100%               both runs
-Cells (slice, top)                48,000, 24,000    10,657, 8,255            both runs
-Late change: cells added, nets    26, 64 (slice);   26, 62; 0, 0             both runs
-rerouted                          0, 0 (top)
-Sign-off                          SIGNOFF PASS      PASS at both levels,     make signoff
-                                                    closed and ECO
+Cells (slice, top)                48,000, 24,000    10,657, 8,424            slice run,
+                                                                             release 1.4's
+                                                                             top run
+Full scan                         every flop but    every flop that carries  own check
+                                  synchronizers     logic on a chain; 8
+                                                    spare flops a slice
+                                                    carry none
+Late change: cells added, nets    26, 80 (slice);   26, 80; 0, 0             slice run; top
+rerouted (the plan's own goals)   0, 0 (top)                                 frozen check,
+                                                                             DEF nets
+Sign-off                          SIGNOFF PASS      PASS at both slices;     each run
+                                                    both top runs not
+                                                    finished (every ended
+                                                    check passed)
 ================================  ================  =======================  ===============
 
 Figures that touch the SRAMs rest on their typical-only timing views and
 their Liberty power, so they are estimates. The drop maps of both closed
 levels are in runs/ (record "Power grid for the planned bump feed").
 
-The RTL is frozen at commit 3128834. The late change leaves it as it is
-and is a patch in ``eco/`` with the model and testbench changes, applied
-to a copy by ``make``. The closed design, with the drain region of the
-record "Closure: outline goals and release bars", is signed off at its own
-configurations (``signoff/ctn_slice.toml``, ``signoff/tobago_ctn.toml``):
-setup +36.2 ps in the slice and +64.2 ps at the top, hold +10.1 and
-+12.7 ps, and flat timing +28.0 ps setup.
+The RTL was frozen at commit 3128834, and commit 95453e9 changed only the
+port masks of the resets in the top's units. The late change leaves the
+RTL as it is and is a patch in ``eco/`` with the model and testbench
+changes, applied to a copy by ``make``. The closed design, with the drain
+region of the record "Closure: outline goals and release bars", is signed
+off at its own configurations (``signoff/ctn_slice.toml``,
+``signoff/tobago_ctn.toml``): setup +36.2 ps in the slice and +61.2 ps at the
+top, hold +10.1 and +10.5 ps, and flat timing +28.0 ps setup.
 
 2 Release 1.1, compact derivative
 =================================
@@ -103,22 +113,14 @@ late change's patched sources, so the zero code and the gated statistics
 write are in its netlist from synthesis on. The slice keeps its width and
 SRAM row and is 64.26 um tall, and the die is 358.614 x 236.79 um. Both
 derivative configurations (``signoff/ctn_slice_compact.toml``,
-``signoff/tobago_ctn_compact.toml``) give SIGNOFF PASS in whole runs with
-the area goals and in runs of the release bars, and every own check
-passes on the derivative's layouts. The figures below come from the runs
-of the layouts built at commit f769377 (record "Compact derivative: trial and runs").
-
-The derivative is release 1.1 of Tobago-CTN, at commit b6dc933. ``make
-signoff`` in a fresh clone of that commit, with an empty build folder and
-an empty HOME, rebuilt release 1.0 and the derivative from the sources to
-GDS and both hand-off sets, in 98 minutes. It gave SIGNOFF PASS at all six
-configurations (``ctn_slice``, ``tobago_ctn``, ``ctn_slice_eco``,
-``tobago_ctn_eco``, ``ctn_slice_compact``, ``tobago_ctn_compact``), and
-every own check of the three sets of layouts passed. Its layouts and
-sign-off figures were identical to those of the recorded runs. Later
-commits add the speed grade and the register-file derivative, and the
-derivative's layouts rebuilt from them are identical (sections 3 and
-4).
+``signoff/tobago_ctn_compact.toml``) give SIGNOFF PASS with the area goals,
+and every own check passes on the derivative's layouts. The derivative is
+release 1.1 of Tobago-CTN, first made at commit b6dc933 (record "Compact
+derivative: trial and runs"). Its top was built again at commit c7b9896
+with the port masks of the resets (record "Reset masks and full scan"); its
+slice takes nothing from that change, and its layout and figures are those
+recorded before it. The figures below come from the sign-off runs of
+those layouts. The release bars were last run at commit b6dc933.
 
 The table below gives each target against the derivative's figure, with
 the run that gave it. "Slice run" and "top run" are the whole sign-off
@@ -131,12 +133,12 @@ Target                            Limit             Measured                 Sou
 Outline, slice                    11,250 um2        11,201 um2               slice run
 Outline, top                      85,000 um2        84,916 um2               top run
 Core clock, setup at SS with OCV  0.8889 ns         +19.3 ps slice,          slice run,
-                                                    +37.8 ps top             top run
+                                                    +31.6 ps top             top run
 Hold at FF                        >= 0              +9.5 ps slice,           slice run,
-                                                    +12.6 ps top             top run
+                                                    +14.1 ps top             top run
 Throughput                        >= 8.0 samples    8.0 samples per cycle    bench workload
                                   per cycle
-SLVT share                        <= 32% a level    9.0% slice, 12.4% top    own check
+SLVT share                        <= 32% a level    9.0% slice, 12.3% top    own check
 Slice utilization                 66% at start      66.2% placed, 68.1%      own check
                                                     routed
 Lane band density, placed         <= 0.55 a lane    0.493, 0.482             trial
@@ -169,24 +171,14 @@ registers and the register block's command registers behind clock gates
 late change's, unchanged. Both levels' netlists are proved equal to the late
 change's RTL, and the locked testbench passes on the speed grade at
 0.8 ns. Both speed grade configurations (``signoff/ctn_slice_1250.toml``,
-``signoff/tobago_ctn_1250.toml``) give SIGNOFF PASS (record "Speed grade at
-1.25 GHz: runs"). The figures below come from the runs of the layouts built
-at commit e5f46af, which later commits leave as they are.
-
-The speed grade is release 1.2 of Tobago-CTN, at commit 1afb544. ``make
-signoff`` in a fresh clone of that commit, with an empty build folder and
-an empty HOME, rebuilt releases 1.0 and 1.1 and the speed grade from the
-sources to GDS and their three hand-off sets, in 125 minutes. It gave
-SIGNOFF PASS at all eight configurations (``ctn_slice``, ``tobago_ctn``,
-``ctn_slice_eco``, ``tobago_ctn_eco``, ``ctn_slice_compact``,
-``tobago_ctn_compact``, ``ctn_slice_1250``, ``tobago_ctn_1250``), and every
-own check of the four sets of layouts passed. The DEF, GDS, netlist and
-SPEF of releases 1.0 and 1.1 were identical to those of release 1.1's run
-at commit b6dc933, and the speed grade's to those of its recorded runs.
-The release bars (``signoff run --release``) pass on both speed grade
-configurations. Later commits add the register-file derivative and give
-shared stage scripts settings whose defaults are the released values, and
-the speed grade's layouts rebuilt from them are identical (section 4).
+``signoff/tobago_ctn_1250.toml``) give SIGNOFF PASS. The speed grade is
+release 1.2 of Tobago-CTN, first made at commit 1afb544 (record "Speed
+grade at 1.25 GHz: runs"). Its top was built again at commit c7b9896 with
+the port masks of the resets, which its tile reader patch carries too
+(record "Reset masks and full scan"); its slice takes nothing from that
+change, and its layout and figures are those recorded before it. The
+figures below come from the sign-off runs of those layouts. The release
+bars were last run at commit 1afb544.
 
 The table below gives each target against the speed grade's figure, with
 the run that gave it. "Slice run" and "top run" are the whole sign-off runs
@@ -197,23 +189,23 @@ speed-checks`` on its layouts.
 Target                            Limit             Measured                 Source
 ================================  ================  =======================  ===============
 Core clock, setup at SS with OCV  0.8 ns            +40.9 ps slice,          slice run,
-                                                    +24.1 ps top             top run
+                                                    +71.1 ps top             top run
 AXI clock                         1.6 ns            timed with the core      top run
                                                     clock, within the top's
                                                     setup figure
 Hold at FF                        >= 0              +10.0 ps slice,          slice run,
-                                                    +9.4 ps top              top run
+                                                    +13.0 ps top             top run
 Port skew at every corner         <= 40 ps          4.9 ps slice,            slice run,
-                                                    35.0 ps top              top run
+                                                    33.6 ps top              top run
 Throughput                        >= 8.0 samples    8.0 samples per cycle    bench workload
                                   per cycle         at 0.8 ns
 Lane latency                      <= 10 cycles      6 cycles                 RTL assertion
-SLVT share                        <= 32% a level    10.1% slice, 14.2% top   own check
+SLVT share                        <= 32% a level    10.1% slice, 15.5% top   own check
 Slice utilization                 56% at start      56.3% placed, 57.7%      own check
                                                     routed
 Outline, slice                    13,226 um2        13,225 um2               slice run
 Outline, top                      97,117 um2        97,116 um2               top run
-Flat timing, both levels          >= 0              +28.8 ps setup, +9.4     own check
+Flat timing, both levels          >= 0              +41.5 ps setup, +0.6     own check
                                                     ps hold
 Channels between slices           <= 10 um          9.72 um                  own check
 Static IR drop, slice             <= 0.75%          0.32%                    slice run
@@ -223,11 +215,11 @@ Coverage, lines and branches      >= 90%            100%, 100%               bot
 Mutants                           as release 1.0    30 of 30, 20 of 20;      both runs;
                                                     29 of 30, 19 of 20       slice, own bench
                                                     without the slice bench  alone
-Cells (slice, top)                48,000, 24,000    10,923, 8,202            both runs
+Cells (slice, top)                48,000, 24,000    10,923, 8,358            both runs
 Sign-off                          SIGNOFF PASS      PASS at both levels      both runs
 ================================  ================  =======================  ===============
 
-The speed grade's power is 65.1 mW a slice and 399.2 mW at the top. Its
+The speed grade's power is 65.1 mW a slice and 399.0 mW at the top. Its
 figures that touch the SRAMs rest on their typical-only timing views and
 their Liberty power, so they are estimates, as release 1.0's are.
 
@@ -245,23 +237,13 @@ late change's RTL, and the locked testbenches pass on the derivative's RTL
 and netlists. The slice keeps release 1.0's width, pin edge and pin order
 at 239 rows, and the top keeps release 1.0's spine. Both configurations
 (``signoff/ctn_slice_rf.toml``, ``signoff/tobago_ctn_rf.toml``) give
-SIGNOFF PASS in whole runs with --record (record "Register-file
-derivative: runs"). The figures below come from those runs, on the slice
-built at commit 192c81d and the top built at commit 89bf552.
-
-The derivative is release 1.3 of Tobago-CTN, at commit 14c8cae. ``make
-signoff`` in a fresh clone of that commit, with an empty build folder and
-an empty HOME, rebuilt releases 1.0 to 1.2 and the derivative from the
-sources to GDS and their five hand-off sets, in 168 minutes. It gave
-SIGNOFF PASS at all ten configurations (``ctn_slice``, ``tobago_ctn``,
-``ctn_slice_eco``, ``tobago_ctn_eco``, ``ctn_slice_compact``,
-``tobago_ctn_compact``, ``ctn_slice_1250``, ``tobago_ctn_1250``,
-``ctn_slice_rf``, ``tobago_ctn_rf``), every own check of the five sets of
-layouts passed, and it ended with exit status 0. The DEF, GDS, netlist and
-SPEF of releases 1.0 to 1.2 (32 files) were identical to those of release
-1.2's layouts, and the derivative's (8 files) to those of its recorded
-runs. The release bars (``signoff run --release``) pass on both derivative
-configurations. Later commits change only documents and reports.
+SIGNOFF PASS. The derivative is release 1.3 of Tobago-CTN, first made at
+commit 14c8cae (record "Register-file derivative: runs"). Its top was built
+again at commit c7b9896 with the port masks of the resets (record "Reset
+masks and full scan"); its slice takes nothing from that change, and its
+layout and figures are those recorded before it. The figures below come
+from the sign-off runs of those layouts. The release bars were last run at
+commit 14c8cae.
 
 The table below gives each target against the derivative's figure, with
 the run that gave it. "Slice run" and "top run" are the whole sign-off runs
@@ -274,20 +256,20 @@ Target                            Limit             Measured                 Sou
 Outline, slice                    11,500 um2        11,248 um2               slice run
 Outline, top                      92,000 um2        88,983 um2               top run
 Core clock, setup at SS with OCV  0.8889 ns         +27.6 ps slice,          slice run,
-                                                    +16.9 ps top             top run
+                                                    +59.0 ps top             top run
 Hold at FF                        >= 0              +6.8 ps slice,           slice run,
-                                                    +10.7 ps top             top run
+                                                    +9.6 ps top              top run
 Port skew at every corner         <= 44.4 ps        13.3 ps slice,           slice run,
-                                                    25.8 ps top              top run
+                                                    20.9 ps top              top run
 Skew at the 32 macro clock pins   reported          13.5 ps slow, 12.8 ps    slice flow
                                                     typical, 12.4 ps fast    report
 Throughput                        >= 8.0 samples    8.0 samples per cycle    bench workload
                                   per cycle
 Lane latency                      <= 10 cycles      6 cycles                 RTL assertion
-SLVT share                        <= 32% a level    10.2% slice, 11.6% top   own check
+SLVT share                        <= 32% a level    10.2% slice, 10.0% top   own check
 Slice utilization                 56% at start      55.9% placed, 57.8%      own check
                                                     routed
-Flat timing, both levels          >= 0              +9.1 ps setup, +10.3     own check
+Flat timing, both levels          >= 0              +22.0 ps setup, +7.7     own check
                                                     ps hold
 Channels between slices           <= 10 um          9.72 um                  own check
 Static IR drop, slice             <= 0.75%          0.22%                    slice run
@@ -300,9 +282,9 @@ Power, slice                      in the record     36.2 mW: 2.9 Liberty     sli
 Power, top                        in the record     269.7 mW: 4 x 36.2 of    top run
                                                     slices, 25.2 Liberty
                                                     and 96.0 stated for the
-                                                    corner-turn SRAMs, 3.6
-                                                    of cells (release 1.0:
-                                                    360.0 mW)
+                                                    corner-turn SRAMs, 3.5
+                                                    of cells (release 1.4:
+                                                    359.8 mW)
 DRC, LVS, routing                 clean             clean at both levels     both runs
 Coverage, lines and branches      >= 90%            100%, 100%               both runs
 Mutants                           as release 1.0    29 of 30, 19 of 20       slice run;
@@ -310,7 +292,7 @@ Mutants                           as release 1.0    29 of 30, 19 of 20       sli
                                                     20 without its extra     run; top run
                                                     benches; 29 of 30, 20
                                                     of 20 top
-Cells (slice, top)                48,000, 24,000    10,161, 8,255            both runs
+Cells (slice, top)                48,000, 24,000    10,161, 8,424            both runs
 Sign-off                          SIGNOFF PASS      PASS at both levels      both runs
 ================================  ================  =======================  ===============
 
@@ -334,21 +316,13 @@ model and bench changes are patches in ``metal/``. The routed slice is
 proved equal to the hold's RTL and release 1.0's slice unequal to it. Both
 configurations (``signoff/ctn_slice_metal.toml``,
 ``signoff/tobago_ctn_metal.toml``) include release 1.0's locked limits and
-give SIGNOFF PASS in whole runs with --record, on the layouts built from
-commit dbcbd1c (whose layout scripts later commits keep), and in runs of
-the release bars (``signoff run --release``).
-
-The statistics hold is release 1.4 of Tobago-CTN, at commit fe80322.
-``make signoff`` in a fresh clone of that commit, with an empty build
-folder and an empty HOME, rebuilt releases 1.0 to 1.3 and the hold from
-the sources to GDS and their six hand-off sets, and then signed off the six
-releases side by side, in 163 minutes. It gave SIGNOFF PASS at all twelve
-configurations (those of release 1.3 and ``ctn_slice_metal``,
-``tobago_ctn_metal``), every own check of the six sets of layouts passed,
-and it ended with exit status 0. The DEF, GDS, netlist and SPEF of all
-twelve levels (48 files) were identical to those of the recorded runs.
-Later commits change only documents, reports and the DRC window counter
-(``scripts/drc_windows.py``), which no build uses.
+give SIGNOFF PASS. The statistics hold is release 1.4 of Tobago-CTN, first
+made at commit fe80322 on release 1.0's layouts of that time (record
+"Statistics hold"). At commit c7b9896 the edit was made again, unchanged,
+on release 1.0's new layouts, whose top has the port masks of the resets
+and whose slice carries the clip flag on scan flops (record "Reset masks
+and full scan"). The figures below come from the sign-off runs of those
+layouts. The release bars were last run at commit fe80322.
 
 The table below gives each target against the hold's figure, with the run
 that gave it. "Slice run" and "top run" are the whole sign-off runs of the
@@ -364,25 +338,26 @@ outline                                             levels
 Netlist, placement (top)          unchanged         0 changes                top run
 Outline, slice                    13,226 um2        13,225 um2               slice run
 Outline, top                      97,117 um2        97,116 um2               top run
-Core clock, setup at SS with OCV  0.8889 ns         +27.1 ps slice,          slice run,
-                                                    +64.2 ps top             top run
-Hold at FF                        >= 0              +10.1 ps slice,          slice run,
-                                                    +12.7 ps top             top run
-New paths, shift to L7 flag       >= 0              +566.7 ps setup, +49.6   slice run, flow
+Core clock, setup at SS with OCV  0.8889 ns         +27.3 ps slice,          slice run,
+                                                    +61.2 ps top             top run
+Hold at FF                        >= 0              +4.7 ps slice,           slice run,
+                                                    +10.5 ps top             top run
+New paths, shift to L7 flag       >= 0              +557.6 ps setup, +51.1   slice run, flow
                                                     ps hold                  report
 Variance shift path (lane 0, 1)   recorded          +56.5, +70.8 ps routed   flow report
                                                     (release 1.0: +56.5,
                                                     +73.8)
-Port skew at every corner         <= 44.4 ps        7.6 ps slice, 11.6 ps    slice run,
+Port skew at every corner         <= 44.4 ps        15.8 ps slice, 16.4 ps   slice run,
                                                     top                      top run
-Flat timing, both levels          >= 0              +20.3 ps setup, +10.1    own check
+Flat timing, both levels          >= 0              +20.4 ps setup, +6.2     own check
                                                     ps hold
-SLVT share                        <= 32% a level    7.4% slice, 11.1% top    own check
+SLVT share                        <= 32% a level    7.4% slice, 11.2% top    own check
 Static IR drop, slice             <= 0.75%          0.30%                    slice run
 Static IR drop, top               <= 2.25%          1.95%                    top run
-Power                             in the record     58.8 mW slice, 360.0 mW  both runs
-                                                    top (release 1.0: 58.8,
-                                                    360.0)
+Power                             in the record     58.8 mW slice, 359.8 mW  both runs
+                                                    top (release 1.0: 58.8
+                                                    slice, top run not
+                                                    finished)
 DRC, LVS, routing                 clean             clean at both levels     both runs
 Coverage, lines and branches      >= 90%            100%, 100%               both runs
 Mutants                           as release 1.0    30 of 30, 20 of 20 at    both runs;
@@ -413,32 +388,17 @@ RTL and on both final netlists. Both configurations
 release 1.0's locked limits and measure power in steady streaming, over
 blocks 1 and 2 of the workload, where release 1.4's layouts are measured
 too (``signoff/ctn_slice_lp_base.toml``, ``signoff/tobago_ctn_lp_base.toml``).
-Both gave SIGNOFF PASS in whole runs with --record on the layouts built
-from commit a4497dd (whose sources and layout scripts later commits keep),
-and in runs of the release bars (``signoff run --release``).
-
-The power recovery is release 1.5 of Tobago-CTN, at commit bc41e87.
-``make SIGNOFF_JOBS=3 signoff-lp`` in a fresh clone of that commit, with an
-empty build folder and an empty HOME, rebuilt release 1.0's levels, the
-late change, the hold and the release from the sources, built the
-release's hand-off set, and signed off the release and release 1.4's
-layouts in the same window. It gave SIGNOFF PASS at ``ctn_slice_lp``, ``tobago_ctn_lp``,
-``ctn_slice_lp_run`` and ``ctn_slice_lp_base``, the power runs of the
-top's whole run and baseline gave 240.77 and 407.43 mW as recorded, the
-savings check and every own check of the release passed, including the
-mutants of its lines, and it ended with exit status 0. It ran as two runs
-of the same command: the first built every layout and was stopped after 12
-minutes to lower its sign-off jobs from 8 a run to 3, and the second went
-on from its stamps and took 105 minutes. The DEF, netlist and SPEF of the eight
-levels that it built (28 files) were identical to those of the recorded
-runs. ``make signoff`` of all fourteen configurations from a clean
-checkout was not run for this release. The next commits changed only
-documents and reports, and moved the simulator's assertion report and the
-mutants' build hook from the release's make rules to ``tools/`` (the
-benches and mutants gave the same verdicts after it). Commit c122b32 then
-made every own four-state run fail on the simulator's failure reports, and
-``make signoff`` of that commit from a clean checkout passed at every
-configuration with the release's figures (section 7.7).
+The slice gives SIGNOFF PASS. The top's whole run was stopped before it
+ended, after every check that had ended had passed, and its power in the
+window was run again alone (section 7.8). The power recovery is release
+1.5 of Tobago-CTN,
+first made at commit bc41e87 (record "Power recovery"). Its top was built
+again at commit c7b9896 with the port masks of the resets, and release
+1.4's layouts, its baseline, were made again at that commit (record "Reset
+masks and full scan"); its slice takes nothing from that change, and its
+layout and figures are those recorded before it. The figures below come
+from the sign-off runs of those layouts in the same window. The release
+bars were last run at commit bc41e87.
 
 The table below gives each target against the release's figure, with the
 run that gave it. "Slice run" and "top run" are the whole sign-off runs of
@@ -449,33 +409,39 @@ lp-power``.
 ================================  ================  =======================  ===============
 Target                            Limit             Measured                 Source
 ================================  ================  =======================  ===============
-Saving of total power in the      >= 11.0 mW a      12.39 mW (69.44 to       slice run,
+Saving of total power in the      >= 11.0 mW a      12.40 mW (69.46 to       slice run,
 window, slice                     slice             57.06 mW)                baseline, power
                                                                              check
-Saving of total power in the      >= 65 mW          72.70 mW (407.44 to      top run,
-window, top                                         334.74 mW)               baseline, power
+Saving of total power in the      >= 65 mW          72.45 mW (407.29 to      top run,
+window, top                                         334.83 mW)               baseline, power
                                                                              check
-Cells' part in the window         <= release 1.4's  11.59 mW slice (11.88),  power check
-                                                    7.92 mW top (8.35)
+Cells' part in the window         <= release 1.4's  11.59 mW slice (11.90),  power check
+                                                    8.01 mW top (8.14)
 Macro clock saving (derived       recorded          12.10 mW slice (12.1),   power check
-12.1 and 71.1 mW)                                   72.26 mW top (71.1)
+12.1 and 71.1 mW)                                   72.32 mW top (71.1)
 Outline, slice                    13,226 um2        13,225 um2               slice run
 Outline, top                      97,117 um2        97,116 um2               top run
 Core clock, setup at SS with OCV  0.8889 ns         +41.5 ps slice,          slice run,
-                                                    +48.5 ps top             top run
+                                                    +52.3 ps top             top run
 Hold at FF                        >= 0              +10.3 ps slice,          slice run,
-                                                    +12.2 ps top             top run
-Port skew at every corner         <= 44.4 ps        10.5 ps slice, 20.6 ps   slice run,
-                                                    top                      top run
+                                                    met at the top           top run (slack
+                                                                             check)
+Port skew at every corner         <= 44.4 ps        10.5 ps slice; top not   slice run
+                                                    run
 Static IR drop, slice             <= 0.75%          0.44%                    slice run
-Static IR drop, top               <= 2.25%          1.88%                    top run
-DRC, LVS, routing                 clean             clean at both levels     both runs
-Coverage, lines and branches      >= 90%            100%, 100%               both runs
-Mutants                           26 of 30, 14 of   30 of 30, 20 of 20 at    both runs
-                                  20                both levels
-Mutants of the patch's lines      caught or listed  38 of 41 caught, 3       own check
-                                                    listed
-Sign-off                          SIGNOFF PASS      PASS at both levels      both runs
+Static IR drop, top               <= 2.25%          not run                  top run
+DRC, LVS, routing                 clean             clean slice; top LVS     both runs
+                                                    clean, DRC and routing
+                                                    not run
+Coverage, lines and branches      >= 90%            100%, 100% slice; top    slice run
+                                                    not run
+Mutants                           26 of 30, 14 of   30 of 30, 20 of 20       slice run
+                                  20                slice; top not run
+Mutants of the patch's lines      caught or listed  38 of 41 caught, 3       own check at
+                                                    listed                   bc41e87, not
+                                                                             rerun
+Sign-off                          SIGNOFF PASS      PASS slice; top run not  both runs
+                                                    finished
 ================================  ================  =======================  ===============
 
 Every figure that touches a macro rests on the SRAMs' typical-only views
@@ -513,8 +479,8 @@ The items below hold for release 1.0. The zero code of the late change
   views and their Liberty or stated power, so it is an estimate. This holds
   for every release (sections 1 to 6).
 
-* The top's worst setup path, ``tile_ready`` to the drain counters, is
-  still the top's worst at +64.2 ps.
+* The top's worst setup path at sign-off is the corner-turn write bus, from the packer's slot codes (``u_pack``) into the macro ``u_ct_h1_t3``, at
+  +61.2 ps.
 
 * The slice bench checks its vectors at a clip level of 127, so the 790
   vectors that clip at their own level are judged by the bench's own
@@ -527,8 +493,8 @@ The items below hold for release 1.0. The zero code of the late change
   alone catches 29 of the compact slice's 30 drawn mutants and 19 of 20,
   and the two left are those of section 7.1, which the slice bench catches.
 
-* The same path, ``tile_ready`` to the drain counters, is still the
-  compact top's worst at +37.8 ps.
+* The compact top's worst setup path at sign-off is
+  ``tile_ready`` into the tile reader's output gate enable, at +31.6 ps.
 
 * The compact top's writes into the corner-turn SRAMs are its tightest
   paths at global route (+20.6 ps), through a chain of about twenty
@@ -557,9 +523,10 @@ The items below hold for release 1.0. The zero code of the late change
   valid chain) survives, so the arrangement was not taken (record "Speed
   grade at 1.25 GHz: runs", section 5).
 
-* The speed grade's top holds its port registers within 35.0 ps of their
-  mean against a bound of 40 ps, and meets hold at FF by 9.4 ps. Its hold
-  repair inserted 6,461 buffers, against 5,353 in release 1.0.
+* The speed grade's top holds its port registers within 33.6 ps of their
+  mean against a bound of 40 ps, and meets hold at FF by +13.0 ps. In the
+  layout first released its hold repair inserted 6,461 buffers, against
+  5,353 in release 1.0.
 
 * The speed grade's drop estimate at placement reads low, and is scaled
   by the ratio of release 1.0's signed-off drop to the same estimate on
@@ -570,7 +537,8 @@ The items below hold for release 1.0. The zero code of the late change
   in one run, where their enable missed by 35 ps. The speed grade's top
   now holds them in a region beside the pin, a fix from that one run. The
   top's port paths moved by 30 to 50 ps between runs of the same RTL with
-  other changes, so its 24.1 ps of setup rests on this one layout.
+  other changes, so its setup margin (24.1 ps in the layout first
+  released, +71.1 ps in the layout of commit c7b9896) rests on each layout.
 
 * Splitting the tile output gate into four gates of 16 bits each raised
   every ``tile_ready`` endpoint to +52.8 ps or more in one trial layout.
@@ -634,8 +602,9 @@ The items below hold for release 1.0. The zero code of the late change
   section 4). A level above that routed into that band would need the
   same check.
 
-* The router moved seven untouched nets beside the hold's 20 touched nets,
-  so 27 nets are rerouted, and the slice's clock latencies moved by 0.1 ps.
+* The router moves untouched nets beside the hold's 20 touched nets: in
+  the layout first released it rerouted 27 nets in all, and on the layout
+  of commit c7b9896 42.
 
 * The hold's slice bench has the new arithmetic only. The change of ALPHA
   in mid-traffic is tested at the top alone, and the bench's bound of 16
@@ -712,6 +681,64 @@ The items below hold for release 1.0. The zero code of the late change
   derivative, the speed grade and the hold were not compared with earlier
   ones.
 
+7.8 Reset masks and full scan
+-----------------------------
+
+These items hold for every release's layouts of commit c7b9896 (record
+"Reset masks and full scan").
+
+* The AXI readies take the core reset from ``core_up``, an ``axi_aclk`` flop
+  on the core synchronizer's output, beside the core's first reset flop,
+  which takes the same signal on ``core_clk``. Where ``rst_n`` falls within
+  a flop's resolution window of an edge that is both an AXI edge and the
+  core's first reset edge, the two flops may resolve apart, and the readies
+  may then fall one AXI edge late or early against the core's reset. The
+  bench's resets run, with zero delays, cannot show it.
+* ``make reset-mask-fault`` runs the locked bench's resets run in the
+  four-state simulator on the RTL and on the RTL without the masks; the
+  netlists of every release run the whole bench in sign-off's gate-level
+  simulation, which was not given the unmended netlist.
+* The late change's edit reroutes 80 nets in the slice, against the
+  plan's own goal of 80, which was 64 (and 62 measured) while the flag
+  rode the spare plain flops. The new scan flops' clock, scan enable and
+  two chain nets, and the neighbours that the router moves, account for
+  the rest. Hold at FF in the slice after the edit is +5.0 ps, against
+  +10.1 ps before: the worst path now ends at the scan input of the chain
+  flop that follows the lane 1 flag flops.
+* Each slice keeps 8 spare plain flops (``spare_flop_lane*``), with their
+  inputs tied and no load. A later change that took one into use without
+  a scan flop would fail the full-scan check.
+* DRC of the layouts of commit c7b9896 rests on one sign-off draw at each
+  level. The window counts of the draws in the items above are those of
+  the layouts first released.
+* The whole sign-off runs of ``tobago_ctn`` and ``tobago_ctn_eco`` had not
+  finished when these notes were written: every check that had ended
+  passed (among them timing, power, drop, equivalence, LVS, bench,
+  coverage and gate-level simulation, and at ``tobago_ctn`` the mutants),
+  and DRC (and at ``tobago_ctn_eco`` the mutants) was still running. Release 1.0's
+  top figures in section 1 come from that run's own reports. The top's
+  layout, netlist and wires are those of ``tobago_ctn_metal``, whose run
+  passed, with the slice views from before the hold.
+* The whole sign-off run of ``tobago_ctn_lp`` was stopped after 16 checks,
+  every one passed (timing, power, equivalence, LVS and others), to keep
+  the machine's memory from running out with eight runs at once. Its power
+  in the window was run again alone (``--only power``), which the savings
+  check read: 12.40 mW a slice and 72.45 mW at the top, both met. Its
+  drop, DRC, bench, coverage, mutants and clocks were not run on the
+  layout of commit c7b9896, and neither were the whole runs of
+  ``ctn_slice_lp_run`` and ``tobago_ctn_lp_run``, nor the mutants of the
+  release's patch lines (``make lp-patch-mutants``).
+* The rows of ``tobago_ctn``, ``tobago_ctn_eco`` and ``tobago_ctn_lp`` in
+  runs/signoff.csv still hold the figures of the layouts before commit
+  c7b9896, since only a finished run records.
+* ``make sim-report-faults`` (the four-state wrappers on a firing
+  assertion) was not run again on commit c7b9896, which left the wrappers
+  as they were.
+* The release bars (``signoff run --release``) were not run on the layouts
+  of commit c7b9896, and ``make signoff`` of all fourteen configurations
+  was not run from a clean checkout of it: each configuration was signed
+  off by its own run.
+
 8 Commands
 ==========
 
@@ -729,8 +756,10 @@ Command                          Result
 ``make place``                   both levels through detailed placement
 ``make final``                   both closed levels to routed database and GDS
 ``make eco``                     the late change on the closed databases
-``make checks``                  own checks of the closed layouts
+``make checks``                  own checks of the closed layouts, full scan included
+``make checks-faults``           each own check of the closed layouts on a faulty input
 ``make eco-checks``              own checks of the layouts after the late change
+``make reset-mask-fault``        the bench's resets run on the RTL and without the masks
 ``make compact``                 the compact derivative, both levels to GDS and views
 ``make compact-trial``           the derivative's trial reports
 ``make compact-checks``          own checks of the derivative's layouts

@@ -78,6 +78,14 @@ Rebuild 1.4            ``ctn_slice``   sign-off       +27.1     0.0       +10.1 
 Rebuild 1.4            ``tobago_ctn``  sign-off       +64.2     0.0       +12.7          n/a       0         3,259.0
 Rebuild 1.5            ``ctn_slice``   sign-off       +41.5     0.0       +10.3          n/a       0         1,982.2
 Rebuild 1.5            ``tobago_ctn``  sign-off       +48.5     0.0       +12.2          n/a       0         3,085.4
+Flag flops, nearest    ``ctn_slice``   routed ECO     +20.3     0.0       -1.9           n/a       0         2,002.8
+Flag flops on leaf     ``ctn_slice``   routed ECO     +20.3     0.0       +6.4           n/a       0         2,002.8
+Masks 1.0 ECO          ``ctn_slice``   sign-off       +27.2     0.0       +5.0           n/a       0         2,002.8
+Masks 1.1              ``tobago_ctn``  sign-off       +31.6     0.0       +14.1          n/a       0         3,194.3
+Masks 1.2              ``tobago_ctn``  sign-off       +71.1     0.0       +13.0          n/a       0         3,024.7
+Masks 1.3              ``tobago_ctn``  sign-off       +59.0     0.0       +9.6           n/a       0         3,174.6
+Masks 1.4              ``ctn_slice``   sign-off       +27.3     0.0       +4.7           n/a       0         2,002.8
+Masks 1.4              ``tobago_ctn``  sign-off       +61.2     0.0       +10.5          n/a       0         3,218.1
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records
@@ -159,6 +167,13 @@ rebuilt every level of releases 1.0 to 1.5. Their figures are sign-off's
 own (setup at SS with OCV, hold at FF, the router's markers and the cell
 area that sign-off counts), for layouts identical to those of each
 release's recorded runs.
+
+The record "Reset masks and full scan" gives the rows of commit c7b9896:
+the late change's slice edit with the clip flag's scan flops stitched into
+the nearest chain link and into the nearest link on their clock leaf, and
+the sign-off runs of every level that the port masks of the resets or the
+new edit changed. Their figures are sign-off's own. The pictures of the
+tops and of the hold's edit were drawn again from those layouts.
 
 The pictures ``ctn_slice_layout.png`` and ``tobago_ctn_layout.png`` show the
 floorplans of the routed levels: the slices with their orientation, the

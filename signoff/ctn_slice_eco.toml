@@ -40,11 +40,15 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 # Goals of the late change
 # -----------------------------------------------------------------------------
 # Thirteen new cells a lane: eight AND gates and a buffer or inverter at the
-# code register, and the clip flag's four scan flops.
+# code register, and the clip flag's four scan flops. Each lane reroutes
+# about forty nets: the edit's own (code, flag, write enable), the flag
+# flops' clock leaf, scan enable and the two chain nets where they are
+# stitched in, and the neighbours that the router moves. The plan with the
+# flags on the spare plain flops rerouted 62.
 [[goal]]
 figure = "cells_added"
 max    = 26
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 64
+max    = 80
