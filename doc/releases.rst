@@ -34,13 +34,13 @@ at commit d6faa19 (records "Late change on the closed design" and
 again at commit c7b9896, which masks ``det_ready``, ``tile_valid`` and the
 AXI readies at the edge at which a reset acts (specification, section 9)
 and carries the late change's clip flag on four scan flops a lane, stitched
-into the slice's chains (specification, sections 10 and 11). The closed
-slice and the slice after the late change give SIGNOFF PASS on those
-layouts, and every own check passes on both sets (record "Reset masks and
-full scan"). The whole sign-off runs of both tops had not finished when
-these notes were written: every check that had ended passed, and their
-figures below come from those runs' own timing and drop reports (section
-7.8). The top's layout after the late change is that of release 1.4's
+into the slice's chains (specification, sections 10 and 11). Both levels of
+the closed design and the slice after the late change give SIGNOFF PASS on
+those layouts, and every own check passes on both sets (record "Reset
+masks and full scan"). The whole sign-off run of the top after the late
+change had not finished when these notes were written: every check that
+had ended passed, and its figures below come from that run's own timing
+and drop reports (section 7.8). The top's layout after the late change is that of release 1.4's
 top, whose run passed, with the slice views before the hold. The closed
 slice takes nothing from the change, and its layout and figures are those
 recorded before it. The release bars (``signoff run --release``) were last
@@ -86,8 +86,9 @@ Full scan                         every flop but    every flop that carries  own
 Late change: cells added, nets    26, 80 (slice);   26, 80; 0, 0             slice run; top
 rerouted (the plan's own goals)   0, 0 (top)                                 frozen check,
                                                                              DEF nets
-Sign-off                          SIGNOFF PASS      PASS at both slices;     each run
-                                                    both top runs not
+Sign-off                          SIGNOFF PASS      PASS closed at both      each run
+                                                    levels and ECO slice;
+                                                    ECO top run not
                                                     finished (every ended
                                                     check passed)
 ================================  ================  =======================  ===============
@@ -356,8 +357,8 @@ Static IR drop, slice             <= 0.75%          0.30%                    sli
 Static IR drop, top               <= 2.25%          1.95%                    top run
 Power                             in the record     58.8 mW slice, 359.8 mW  both runs
                                                     top (release 1.0: 58.8
-                                                    slice, top run not
-                                                    finished)
+                                                    slice, 359.8 top
+                                                    closed)
 DRC, LVS, routing                 clean             clean at both levels     both runs
 Coverage, lines and branches      >= 90%            100%, 100%               both runs
 Mutants                           as release 1.0    30 of 30, 20 of 20 at    both runs;
@@ -711,11 +712,10 @@ These items hold for every release's layouts of commit c7b9896 (record
 * DRC of the layouts of commit c7b9896 rests on one sign-off draw at each
   level. The window counts of the draws in the items above are those of
   the layouts first released.
-* The whole sign-off runs of ``tobago_ctn`` and ``tobago_ctn_eco`` had not
-  finished when these notes were written: every check that had ended
-  passed (among them timing, power, drop, equivalence, LVS, bench,
-  coverage and gate-level simulation, and at ``tobago_ctn`` the mutants),
-  and DRC (and at ``tobago_ctn_eco`` the mutants) was still running. Release 1.0's
+* The whole sign-off run of ``tobago_ctn_eco`` had not finished when these
+  notes were written: every check that had ended passed (among them
+  timing, power, drop, equivalence, LVS, bench, coverage and gate-level
+  simulation), and DRC and the mutants were still running. Release 1.0's
   top figures in section 1 come from that run's own reports. The top's
   layout, netlist and wires are those of ``tobago_ctn_metal``, whose run
   passed, with the slice views from before the hold.
@@ -728,7 +728,7 @@ These items hold for every release's layouts of commit c7b9896 (record
   layout of commit c7b9896, and neither were the whole runs of
   ``ctn_slice_lp_run`` and ``tobago_ctn_lp_run``, nor the mutants of the
   release's patch lines (``make lp-patch-mutants``).
-* The rows of ``tobago_ctn``, ``tobago_ctn_eco`` and ``tobago_ctn_lp`` in
+* The rows of ``tobago_ctn_eco`` and ``tobago_ctn_lp`` in
   runs/signoff.csv still hold the figures of the layouts before commit
   c7b9896, since only a finished run records.
 * ``make sim-report-faults`` (the four-state wrappers on a firing

@@ -131,7 +131,7 @@ renewing them). Mutants are the drawn and the control mutants caught.
 Release     Configuration           Setup, SS  Hold, FF   IR drop   Cells    Power   Mutants   Verdict
 ==========  ======================  =========  =========  ========  =======  ======  ========  ============
 1.0 closed  ``ctn_slice``           +36.2 ps   +10.1 ps   0.30%     10,709   58.8    100/100%  PASS (a)
-1.0 closed  ``tobago_ctn``          -          -          -         -        -       -         unfinished
+1.0 closed  ``tobago_ctn``          +61.2 ps   +10.5 ps   1.95%     8,424    359.8   100/100%  PASS
 1.0 ECO     ``ctn_slice_eco``       +27.2 ps   +5.0 ps    0.30%     10,657   58.8    100/100%  PASS
 1.0 ECO     ``tobago_ctn_eco``      -          -          -         -        -       -         unfinished
 1.1         ``ctn_slice_compact``   +19.3 ps   +9.5 ps    0.29%     10,657   58.7    100/100%  PASS (a)
@@ -146,10 +146,8 @@ Release     Configuration           Setup, SS  Hold, FF   IR drop   Cells    Pow
 1.5         ``tobago_ctn_lp``       -          -          -         -        -       -         unfinished
 ==========  ======================  =========  =========  ========  =======  ======  ========  ============
 
-Three whole runs did not finish in the session. ``tobago_ctn``: every
-check that had ended passed, the mutants included (setup +61.2 ps, hold
-+10.5 ps, drop 1.95% in its own reports), and DRC was still running.
-``tobago_ctn_eco``: every check that had ended passed (lock, placement, size, structure, design,
+Two whole runs did not finish in the session. ``tobago_ctn_eco``: every
+check that had ended passed (lock, placement, size, structure, design,
 grid, frozen, equivalence, crossings, LVS, RTL, electrical, parasitics,
 slack, corners, power, routing, exceptions, clocks, constraints, SDC, IR,
 macros, coverage, bench and gate-level simulation), and DRC and the
@@ -158,7 +156,7 @@ drop (1.95%) come from that run's own reports. ``tobago_ctn_lp``: the run
 was stopped after 16 checks, every one passed, when eight runs at once
 left about 3 GB of memory free; its power in the window was then run alone
 (``--only power``), 334.83 mW, and the savings check read it. The rows
-of these three configurations in runs/signoff.csv still hold the figures
+of these two configurations in runs/signoff.csv still hold the figures
 of the layouts before the change, since only a finished run records.
 
 The first whole run of ``ctn_slice`` began before the closed slice's GDS

@@ -133,19 +133,19 @@ ctn_slice_rf,timed_endpoints,12914
 ctn_slice_rf,wire_length_um,112937
 tobago_ctn,bench_cycles,19535
 tobago_ctn,bench_samples_per_cycle,8
-tobago_ctn,cell_area_um2,3258.95
+tobago_ctn,cell_area_um2,3218.11
 tobago_ctn,core_area_um2,41925.6
 tobago_ctn,die_area_um2,97116.3
 tobago_ctn,excepted_endpoints,16
 tobago_ctn,exceptions,8
-tobago_ctn,hold_slack_ns,0.012706
+tobago_ctn,hold_slack_ns,0.010474
 tobago_ctn,max_delays_ns,0.8889
 tobago_ctn,period_ns,0.8889
-tobago_ctn,power_mw,360.012
-tobago_ctn,setup_slack_ns,0.064152
-tobago_ctn,synth_cells,8255
-tobago_ctn,timed_endpoints,19790
-tobago_ctn,wire_length_um,380200
+tobago_ctn,power_mw,359.776
+tobago_ctn,setup_slack_ns,0.06118
+tobago_ctn,synth_cells,8424
+tobago_ctn,timed_endpoints,19794
+tobago_ctn,wire_length_um,377120
 tobago_ctn_1250,bench_cycles,19535
 tobago_ctn_1250,bench_samples_per_cycle,8
 tobago_ctn_1250,cell_area_um2,3024.74
