@@ -714,8 +714,8 @@ These items hold for every release's layouts of commit c7b9896 (record
   the layouts first released.
 * The whole sign-off run of ``tobago_ctn_eco`` had not finished when these
   notes were written: every check that had ended passed (among them
-  timing, power, drop, equivalence, LVS, bench, coverage and gate-level
-  simulation), and DRC and the mutants were still running. Release 1.0's
+  timing, power, drop, equivalence, LVS, bench, coverage, gate-level
+  simulation and the mutants), and DRC was still running. Release 1.0's
   top figures in section 1 come from that run's own reports. The top's
   layout, netlist and wires are those of ``tobago_ctn_metal``, whose run
   passed, with the slice views from before the hold.

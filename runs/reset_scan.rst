@@ -150,8 +150,8 @@ Two whole runs did not finish in the session. ``tobago_ctn_eco``: every
 check that had ended passed (lock, placement, size, structure, design,
 grid, frozen, equivalence, crossings, LVS, RTL, electrical, parasitics,
 slack, corners, power, routing, exceptions, clocks, constraints, SDC, IR,
-macros, coverage, bench and gate-level simulation), and DRC and the
-mutants were still running; its setup (+61.2 ps), hold (+10.5 ps) and
+macros, coverage, bench, gate-level simulation and mutants), and DRC was
+still running; its setup (+61.2 ps), hold (+10.5 ps) and
 drop (1.95%) come from that run's own reports. ``tobago_ctn_lp``: the run
 was stopped after 16 checks, every one passed, when eight runs at once
 left about 3 GB of memory free; its power in the window was then run alone
