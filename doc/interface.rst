@@ -56,9 +56,11 @@ Port                Dir  Width  Function
 ``det_ready`` is low while the core is in reset (from the third ``clk``
 edge after ``rst_n`` falls, the edge at which the core's registers take
 their reset; Tobago-CTN design specification, section 9), while the run bit
-is clear, while a framing error fills the rest of a time sample, and while the
-word in the input register waits for a free beam. A word is otherwise
-accepted within a few cycles.
+is clear, while a framing error fills the rest of a time sample, while the
+first word after a framing error waits for the lanes' gap (Tobago-CTN design
+specification, section 7.2), and while a word waits for a free beam. The
+input holds two words, so one more word can be taken after the first starts
+to wait. ``det_ready`` is otherwise high.
 
 1.3 Tile output
 ---------------
@@ -110,13 +112,15 @@ Port                  Dir  Width  Function
 ``s_axi_rresp``       out  2      OKAY (0) or SLVERR (2)
 ====================  ===  =====  ============================================
 
-The slave handles one transaction at a time. A write needs both its address
-and its data, which may arrive in either order. When a read address and a
-complete write are both waiting, the write is taken first. The ready
-outputs are low while either domain is in reset: at every ``axi_aclk`` edge
-from the third after ``axi_aresetn`` falls, and from the first at or after
-the third ``clk`` edge after ``rst_n`` falls. A response is held until
-it is accepted.
+The slave carries out and answers one transaction at a time, and may take
+the address or data of the next one meanwhile. A write needs both its
+address and its data, which may arrive in either order. A write whose
+address and data are both held is carried out before a held read. An idle
+slave takes a read address and a complete write presented together in one
+cycle and answers the write first. The ready outputs are low while either
+domain is in reset: at every ``axi_aclk`` edge from the third after
+``axi_aresetn`` falls, and from the first at or after the third ``clk`` edge
+after ``rst_n`` falls. A response is held until it is accepted.
 
 2 Registers
 ===========
@@ -197,7 +201,7 @@ word. The held low word is used whatever address it was written at, so
 software writes the low word and then the high word of one entry. A read of
 either word reads the entry from its macro. An access while the run bit is
 set or STATUS.IDLE is 0 is answered SLVERR, has no effect (a low word is
-not held) and returns 0.
+not held) and returns 0. A core reset sets the held low word to 0.
 
 3 Where requests meet
 =====================
@@ -215,7 +219,7 @@ Statistics access while running         SLVERR, no effect
 Corner-turn write and quad read on one  write first, read in the next cycle
 half
 Writer reaches a beam not yet read      input held until the beam is read
-Read and write waiting at the slave     write first
+Read and write waiting at the slave     write held in the slave first
 Framing error and FRAME_ERR clear in    bit stays set
 one cycle
 ALPHA or CLIP written while running     words within four cycles of the
