@@ -37,13 +37,10 @@ and carries the late change's clip flag on four scan flops a lane, stitched
 into the slice's chains (specification, sections 10 and 11). Both levels of
 the closed design and the slice after the late change give SIGNOFF PASS on
 those layouts, and every own check passes on both sets (record "Reset
-masks and full scan"). The whole sign-off run of the top after the late
-change had not finished when these notes were written: every check that
-had ended passed, and its figures below come from that run's own timing
-and drop reports (section 7.8). The top's layout after the late change is that of release 1.4's
-top, whose run passed, with the slice views before the hold. The closed
-slice takes nothing from the change, and its layout and figures are those
-recorded before it. The release bars (``signoff run --release``) were last
+masks and full scan"). The top after the late change gives SIGNOFF PASS
+too; its layout is that of release 1.4's top, with the slice views before
+the hold. The closed slice takes nothing from the change, and its layout
+and figures are those recorded before it. The release bars (``signoff run --release``) were last
 run at commit d6faa19, before the change.
 
 The table below gives each target of the specification against the figure
@@ -72,12 +69,9 @@ Flat timing, both levels          >= 0              +20.3 ps setup, +6.4     own
 Channels between slices           <= 10 um          9.72 um                  own check
 Static IR drop, slice             <= 0.75%          0.30%                    slice run
 Static IR drop, top               <= 2.25%          1.95%                    top run
-DRC, LVS, routing                 clean             clean slice; top LVS     both runs
-                                                    and routing clean, DRC
-                                                    not finished
+DRC, LVS, routing                 clean             clean at both levels     both runs
 Coverage, lines and branches      >= 90%            100%, 100%               both runs
 Cells (slice, top)                48,000, 24,000    10,657, 8,424            slice run,
-                                                                             release 1.4's
                                                                              top run
 Full scan                         every flop but    every flop that carries  own check
                                   synchronizers     logic on a chain; 8
@@ -86,11 +80,9 @@ Full scan                         every flop but    every flop that carries  own
 Late change: cells added, nets    26, 80 (slice);   26, 80; 0, 0             slice run; top
 rerouted (the plan's own goals)   0, 0 (top)                                 frozen check,
                                                                              DEF nets
-Sign-off                          SIGNOFF PASS      PASS closed at both      each run
-                                                    levels and ECO slice;
-                                                    ECO top run not
-                                                    finished (every ended
-                                                    check passed)
+Sign-off                          SIGNOFF PASS      PASS at both levels,     each run
+                                                    closed and after the
+                                                    late change
 ================================  ================  =======================  ===============
 
 Figures that touch the SRAMs rest on their typical-only timing views and
@@ -389,11 +381,8 @@ RTL and on both final netlists. Both configurations
 release 1.0's locked limits and measure power in steady streaming, over
 blocks 1 and 2 of the workload, where release 1.4's layouts are measured
 too (``signoff/ctn_slice_lp_base.toml``, ``signoff/tobago_ctn_lp_base.toml``).
-The slice gives SIGNOFF PASS. The top's whole run was stopped before it
-ended, after every check that had ended had passed, and its power in the
-window was run again alone (section 7.8). The power recovery is release
-1.5 of Tobago-CTN,
-first made at commit bc41e87 (record "Power recovery"). Its top was built
+Both levels give SIGNOFF PASS. The power recovery is release 1.5 of
+Tobago-CTN, first made at commit bc41e87 (record "Power recovery"). Its top was built
 again at commit c7b9896 with the port masks of the resets, and release
 1.4's layouts, its baseline, were made again at that commit (record "Reset
 masks and full scan"); its slice takes nothing from that change, and its
@@ -425,24 +414,18 @@ Outline, top                      97,117 um2        97,116 um2               top
 Core clock, setup at SS with OCV  0.8889 ns         +41.5 ps slice,          slice run,
                                                     +52.3 ps top             top run
 Hold at FF                        >= 0              +10.3 ps slice,          slice run,
-                                                    met at the top           top run (slack
-                                                                             check)
-Port skew at every corner         <= 44.4 ps        10.5 ps slice; top not   slice run
-                                                    run
+                                                    +12.1 ps top             top run
+Port skew at every corner         <= 44.4 ps        10.5 ps slice, 11.5 ps   slice run,
+                                                    top                      top run
 Static IR drop, slice             <= 0.75%          0.44%                    slice run
-Static IR drop, top               <= 2.25%          not run                  top run
-DRC, LVS, routing                 clean             clean slice; top LVS     both runs
-                                                    clean, DRC and routing
-                                                    not run
-Coverage, lines and branches      >= 90%            100%, 100% slice; top    slice run
-                                                    not run
-Mutants                           26 of 30, 14 of   30 of 30, 20 of 20       slice run
-                                  20                slice; top not run
-Mutants of the patch's lines      caught or listed  38 of 41 caught, 3       own check at
-                                                    listed                   bc41e87, not
-                                                                             rerun
-Sign-off                          SIGNOFF PASS      PASS slice; top run not  both runs
-                                                    finished
+Static IR drop, top               <= 2.25%          1.88%                    top run
+DRC, LVS, routing                 clean             clean at both levels     both runs
+Coverage, lines and branches      >= 90%            100%, 100%               both runs
+Mutants                           26 of 30, 14 of   30 of 30, 20 of 20 at    both runs
+                                  20                both levels
+Mutants of the patch's lines      caught or listed  38 of 41 caught, 3       own check
+                                                    listed
+Sign-off                          SIGNOFF PASS      PASS at both levels      both runs
 ================================  ================  =======================  ===============
 
 Every figure that touches a macro rests on the SRAMs' typical-only views
@@ -712,28 +695,6 @@ These items hold for every release's layouts of commit c7b9896 (record
 * DRC of the layouts of commit c7b9896 rests on one sign-off draw at each
   level. The window counts of the draws in the items above are those of
   the layouts first released.
-* The whole sign-off run of ``tobago_ctn_eco`` had not finished when these
-  notes were written: every check that had ended passed (among them
-  timing, power, drop, equivalence, LVS, bench, coverage, gate-level
-  simulation and the mutants), and DRC was still running. Release 1.0's
-  top figures in section 1 come from that run's own reports. The top's
-  layout, netlist and wires are those of ``tobago_ctn_metal``, whose run
-  passed, with the slice views from before the hold.
-* The whole sign-off run of ``tobago_ctn_lp`` was stopped after 16 checks,
-  every one passed (timing, power, equivalence, LVS and others), to keep
-  the machine's memory from running out with eight runs at once. Its power
-  in the window was run again alone (``--only power``), which the savings
-  check read: 12.40 mW a slice and 72.45 mW at the top, both met. Its
-  drop, DRC, bench, coverage, mutants and clocks were not run on the
-  layout of commit c7b9896, and neither were the whole runs of
-  ``ctn_slice_lp_run`` and ``tobago_ctn_lp_run``, nor the mutants of the
-  release's patch lines (``make lp-patch-mutants``).
-* The rows of ``tobago_ctn_eco`` and ``tobago_ctn_lp`` in
-  runs/signoff.csv still hold the figures of the layouts before commit
-  c7b9896, since only a finished run records.
-* ``make sim-report-faults`` (the four-state wrappers on a firing
-  assertion) was not run again on commit c7b9896, which left the wrappers
-  as they were.
 * The release bars (``signoff run --release``) were not run on the layouts
   of commit c7b9896, and ``make signoff`` of all fourteen configurations
   was not run from a clean checkout of it: each configuration was signed

@@ -133,7 +133,7 @@ Release     Configuration           Setup, SS  Hold, FF   IR drop   Cells    Pow
 1.0 closed  ``ctn_slice``           +36.2 ps   +10.1 ps   0.30%     10,709   58.8    100/100%  PASS (a)
 1.0 closed  ``tobago_ctn``          +61.2 ps   +10.5 ps   1.95%     8,424    359.8   100/100%  PASS
 1.0 ECO     ``ctn_slice_eco``       +27.2 ps   +5.0 ps    0.30%     10,657   58.8    100/100%  PASS
-1.0 ECO     ``tobago_ctn_eco``      -          -          -         -        -       -         unfinished
+1.0 ECO     ``tobago_ctn_eco``      +61.2 ps   +10.5 ps   1.95%     8,424    359.8   100/100%  PASS
 1.1         ``ctn_slice_compact``   +19.3 ps   +9.5 ps    0.29%     10,657   58.7    100/100%  PASS (a)
 1.1         ``tobago_ctn_compact``  +31.6 ps   +14.1 ps   2.06%     8,424    359.7   100/100%  PASS
 1.2         ``ctn_slice_1250``      +40.9 ps   +10.0 ps   0.32%     10,923   65.1    100/100%  PASS (a)
@@ -143,21 +143,21 @@ Release     Configuration           Setup, SS  Hold, FF   IR drop   Cells    Pow
 1.4         ``ctn_slice_metal``     +27.3 ps   +4.7 ps    0.30%     10,713   58.8    100/100%  PASS
 1.4         ``tobago_ctn_metal``    +61.2 ps   +10.5 ps   1.95%     8,424    359.8   100/100%  PASS
 1.5         ``ctn_slice_lp``        +41.5 ps   +10.3 ps   0.44%     10,659   57.1    100/100%  PASS (a)
-1.5         ``tobago_ctn_lp``       -          -          -         -        -       -         unfinished
+1.5         ``tobago_ctn_lp``       +52.3 ps   +12.1 ps   1.88%     8,676    334.8   100/100%  PASS
 ==========  ======================  =========  =========  ========  =======  ======  ========  ============
 
-Two whole runs did not finish in the session. ``tobago_ctn_eco``: every
-check that had ended passed (lock, placement, size, structure, design,
-grid, frozen, equivalence, crossings, LVS, RTL, electrical, parasitics,
-slack, corners, power, routing, exceptions, clocks, constraints, SDC, IR,
-macros, coverage, bench, gate-level simulation and mutants), and DRC was
-still running; its setup (+61.2 ps), hold (+10.5 ps) and
-drop (1.95%) come from that run's own reports. ``tobago_ctn_lp``: the run
-was stopped after 16 checks, every one passed, when eight runs at once
-left about 3 GB of memory free; its power in the window was then run alone
-(``--only power``), 334.83 mW, and the savings check read it. The rows
-of these two configurations in runs/signoff.csv still hold the figures
-of the layouts before the change, since only a finished run records.
+The whole runs of ``tobago_ctn_eco`` and ``tobago_ctn_lp`` did not finish
+in the session that built the layouts: the first had passed every check but
+DRC, and the second was stopped after 16 passed checks, when eight runs at
+once left about 3 GB of memory free. Both were run again in full, with
+``--record``, on the same layouts, three runs at a time, and passed in 94
+and 109 minutes. The rows above are from those runs. With them, ``ctn_slice_lp_run`` (whole run, PASS, 35.07 mW) and
+``tobago_ctn_lp_run`` (``--only power``, 240.77 mW) gave the whole-run
+power recorded before; ``make lp-power`` and ``make lp-power-faults``
+passed on the new top run (savings 12.40 mW a slice and 72.45 mW at the
+top); ``make lp-patch-mutants`` caught 38 of the 41 mutants of the
+release's patch lines and listed the 3 known misses; and ``make
+sim-report-faults`` passed.
 
 The first whole run of ``ctn_slice`` began before the closed slice's GDS
 was written and failed DRC and LVS on the missing file; it was run again.

@@ -82,11 +82,13 @@ Flag flops, nearest    ``ctn_slice``   routed ECO     +20.3     0.0       -1.9  
 Flag flops on leaf     ``ctn_slice``   routed ECO     +20.3     0.0       +6.4           n/a       0         2,002.8
 Masks 1.0 closed       ``tobago_ctn``  sign-off       +61.2     0.0       +10.5          n/a       0         3,218.1
 Masks 1.0 ECO          ``ctn_slice``   sign-off       +27.2     0.0       +5.0           n/a       0         2,002.8
+Masks 1.0 ECO          ``tobago_ctn``  sign-off       +61.2     0.0       +10.5          n/a       0         3,218.1
 Masks 1.1              ``tobago_ctn``  sign-off       +31.6     0.0       +14.1          n/a       0         3,194.3
 Masks 1.2              ``tobago_ctn``  sign-off       +71.1     0.0       +13.0          n/a       0         3,024.7
 Masks 1.3              ``tobago_ctn``  sign-off       +59.0     0.0       +9.6           n/a       0         3,174.6
 Masks 1.4              ``ctn_slice``   sign-off       +27.3     0.0       +4.7           n/a       0         2,002.8
 Masks 1.4              ``tobago_ctn``  sign-off       +61.2     0.0       +10.5          n/a       0         3,218.1
+Masks 1.5              ``tobago_ctn``  sign-off       +52.3     0.0       +12.1          n/a       0         3,132.8
 =====================  ==============  =============  ========  ========  =============  ========  ========  ===============
 
 2. Records

@@ -178,36 +178,36 @@ tobago_ctn_compact,timed_endpoints,19794
 tobago_ctn_compact,wire_length_um,386033
 tobago_ctn_eco,bench_cycles,19535
 tobago_ctn_eco,bench_samples_per_cycle,8
-tobago_ctn_eco,cell_area_um2,3258.95
+tobago_ctn_eco,cell_area_um2,3218.11
 tobago_ctn_eco,core_area_um2,41925.6
 tobago_ctn_eco,die_area_um2,97116.3
 tobago_ctn_eco,excepted_endpoints,16
 tobago_ctn_eco,exceptions,8
-tobago_ctn_eco,hold_slack_ns,0.012706
+tobago_ctn_eco,hold_slack_ns,0.010474
 tobago_ctn_eco,max_delays_ns,0.8889
 tobago_ctn_eco,period_ns,0.8889
-tobago_ctn_eco,power_mw,360.016
-tobago_ctn_eco,setup_slack_ns,0.064152
-tobago_ctn_eco,synth_cells,8255
-tobago_ctn_eco,timed_endpoints,19790
-tobago_ctn_eco,wire_length_um,380200
+tobago_ctn_eco,power_mw,359.838
+tobago_ctn_eco,setup_slack_ns,0.06118
+tobago_ctn_eco,synth_cells,8424
+tobago_ctn_eco,timed_endpoints,19794
+tobago_ctn_eco,wire_length_um,377120
 tobago_ctn_lp,bench_cycles,19535
 tobago_ctn_lp,bench_samples_per_cycle,8
 tobago_ctn_lp,bench_window_end_ns,200311
 tobago_ctn_lp,bench_window_start_ns,193028
-tobago_ctn_lp,cell_area_um2,3085.36
+tobago_ctn_lp,cell_area_um2,3132.8
 tobago_ctn_lp,core_area_um2,41925.6
 tobago_ctn_lp,die_area_um2,97116.3
 tobago_ctn_lp,excepted_endpoints,16
 tobago_ctn_lp,exceptions,8
-tobago_ctn_lp,hold_slack_ns,0.012233
+tobago_ctn_lp,hold_slack_ns,0.012054
 tobago_ctn_lp,max_delays_ns,0.8889
 tobago_ctn_lp,period_ns,0.8889
-tobago_ctn_lp,power_mw,334.74
-tobago_ctn_lp,setup_slack_ns,0.04846
-tobago_ctn_lp,synth_cells,8254
-tobago_ctn_lp,timed_endpoints,19806
-tobago_ctn_lp,wire_length_um,385463
+tobago_ctn_lp,power_mw,334.834
+tobago_ctn_lp,setup_slack_ns,0.052316
+tobago_ctn_lp,synth_cells,8676
+tobago_ctn_lp,timed_endpoints,19810
+tobago_ctn_lp,wire_length_um,380402
 tobago_ctn_lp_base,power_mw,407.287
 tobago_ctn_metal,bench_cycles,19535
 tobago_ctn_metal,bench_samples_per_cycle,8
