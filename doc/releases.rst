@@ -40,8 +40,8 @@ those layouts, and every own check passes on both sets (record "Reset
 masks and full scan"). The top after the late change gives SIGNOFF PASS
 too; its layout is that of release 1.4's top, with the slice views before
 the hold. The closed slice takes nothing from the change, and its layout
-and figures are those recorded before it. The release bars (``signoff run --release``) were last
-run at commit d6faa19, before the change.
+and figures are those recorded before it. The release bars (``signoff run
+--release``) pass at both levels after the late change on those layouts.
 
 The table below gives each target of the specification against the figure
 of the design after the late change, with the run that gave it. "Slice
@@ -388,7 +388,7 @@ again at commit c7b9896 with the port masks of the resets, and release
 masks and full scan"); its slice takes nothing from that change, and its
 layout and figures are those recorded before it. The figures below come
 from the sign-off runs of those layouts in the same window. The release
-bars were last run at commit bc41e87.
+bars pass at both levels on those layouts.
 
 The table below gives each target against the release's figure, with the
 run that gave it. "Slice run" and "top run" are the whole sign-off runs of
@@ -695,10 +695,12 @@ These items hold for every release's layouts of commit c7b9896 (record
 * DRC of the layouts of commit c7b9896 rests on one sign-off draw at each
   level. The window counts of the draws in the items above are those of
   the layouts first released.
-* The release bars (``signoff run --release``) were not run on the layouts
-  of commit c7b9896, and ``make signoff`` of all fourteen configurations
-  was not run from a clean checkout of it: each configuration was signed
-  off by its own run.
+* The release bars (``signoff run --release``) were run on the layouts of
+  commit c7b9896 for releases 1.0 (the configurations after the late
+  change) and 1.5, and pass at both levels; they were not run on those
+  layouts for releases 1.1 to 1.4, and ``make signoff`` of all fourteen
+  configurations was not run from a clean checkout of that commit: each
+  configuration was signed off by its own run.
 
 8 Commands
 ==========

@@ -159,6 +159,25 @@ top); ``make lp-patch-mutants`` caught 38 of the 41 mutants of the
 release's patch lines and listed the 3 known misses; and ``make
 sim-report-faults`` passed.
 
+The release bars (``signoff run --release``, each in a folder of its own
+and without ``--record``, so that the record check compared the figures
+with runs/signoff.csv) were then run on the same layouts:
+
+======================  ========  =======  ==============================
+Configuration           Verdict   Passed   Mutants, all and control
+======================  ========  =======  ==============================
+``ctn_slice_eco``       PASS      30       29 of 30, 19 of 20
+``tobago_ctn_eco``      PASS      31       30 of 30, 20 of 20
+``ctn_slice_lp``        PASS      29       29 of 30, 19 of 20
+``tobago_ctn_lp``       PASS      30       30 of 30, 20 of 20
+======================  ========  =======  ==============================
+
+A release run counts only the top's bench for the slice's mutants, which
+leaves the two survivors that the README lists (the reset of
+``st_issued`` and the statistics port's run lock). The DRC deck drew the
+same windows as the whole runs (36 of 144 in the slice, 202 of 1,008 at
+the top).
+
 The first whole run of ``ctn_slice`` began before the closed slice's GDS
 was written and failed DRC and LVS on the missing file; it was run again.
 The first whole run of ``ctn_slice_eco`` failed only its own goal
