@@ -315,7 +315,7 @@ made at commit fe80322 on release 1.0's layouts of that time (record
 on release 1.0's new layouts, whose top has the port masks of the resets
 and whose slice carries the clip flag on scan flops (record "Reset masks
 and full scan"). The figures below come from the sign-off runs of those
-layouts. The release bars were last run at commit fe80322.
+layouts. The release bars pass at both levels on those layouts.
 
 The table below gives each target against the hold's figure, with the run
 that gave it. "Slice run" and "top run" are the whole sign-off runs of the
@@ -697,10 +697,10 @@ These items hold for every release's layouts of commit c7b9896 (record
   the layouts first released.
 * The release bars (``signoff run --release``) were run on the layouts of
   commit c7b9896 for releases 1.0 (the configurations after the late
-  change) and 1.5, and pass at both levels; they were not run on those
-  layouts for releases 1.1 to 1.4, and ``make signoff`` of all fourteen
-  configurations was not run from a clean checkout of that commit: each
-  configuration was signed off by its own run.
+  change), 1.4 and 1.5, and pass at both levels; they were not run on
+  those layouts for releases 1.1 to 1.3, and ``make signoff`` of all
+  fourteen configurations was not run from a clean checkout of that
+  commit: each configuration was signed off by its own run.
 
 8 Commands
 ==========

@@ -168,6 +168,8 @@ Configuration           Verdict   Passed   Mutants, all and control
 ======================  ========  =======  ==============================
 ``ctn_slice_eco``       PASS      30       29 of 30, 19 of 20
 ``tobago_ctn_eco``      PASS      31       30 of 30, 20 of 20
+``ctn_slice_metal``     PASS      30       29 of 30, 19 of 20
+``tobago_ctn_metal``    PASS      31       30 of 30, 20 of 20
 ``ctn_slice_lp``        PASS      29       29 of 30, 19 of 20
 ``tobago_ctn_lp``       PASS      30       30 of 30, 20 of 20
 ======================  ========  =======  ==============================
