@@ -141,6 +141,82 @@ rf-clock-watch-netlist: $(RF_SLICE_DIR)/final.def $(RF_SRC)/done tb/ctn_slice_rf
 	@echo "PASS the clock checks on $(RF_WATCH_NETLIST), 16 register files watched for both clocks"
 
 # ----------------------------------------------------------------------------
+# Benches on the derivative's RTL
+# ----------------------------------------------------------------------------
+# Every run of the top bench (the runs of the derivative's design.json) and
+# of the slice's two extra benches (those of its sign-off configuration) on
+# the derivative's sources, in the four-state simulator with the RTL's
+# assertions. Each run must pass as tb/run.sh judges a run.
+RF_BENCH_DIR    := $(RF_DIR)/bench
+RF_BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+RF_BENCH_DEPS   := $(RF_SRC)/done rf/bench_set.py signoff/ctn_slice_rf.toml tb/ctn_slice_rf_tb.sv \
+  tb/models/fakeregfile_128x64.v tb/models/fakeram7_256x256.v tb/models/asap7_cells.v scripts/four_state_cells.v
+
+# $(call rf_bench_set,SOURCES,OUT): lists and runs of the benches on SOURCES
+define rf_bench_set
+	@rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON) rf/bench_set.py lists $(RF_SRC) $(1) $(2)
+	$(call rf_set_runs,$(2),$(RF_BENCH_PERIOD))
+endef
+
+.PHONY: rf-bench
+rf-bench: $(RF_BENCH_DEPS)
+	@test -n "$(RF_BENCH_PERIOD)" || { echo "design.json gives no clock period"; exit 1; }
+	$(call rf_bench_set,$(RF_SRC),$(RF_BENCH_DIR)/sources)
+	$(PYTHON) rf/bench_set.py judge $(RF_BENCH_DIR)/sources --pass
+
+# ----------------------------------------------------------------------------
+# Faults of the statistics write paths
+# ----------------------------------------------------------------------------
+# Each patch of tests/cases changes one line of stat_banks.sv in a copy of
+# the sources. The benches must fail on each copy, and the runs named below
+# with a message of the bench's own, so that neither fault rests on an
+# assertion of the RTL alone. The top bench's workload run sees each fault
+# at the tile port of tobago_ctn; the register-file bench sees it at the
+# write clock of a file.
+#
+# rf_write_select_bits: a lane write-back picks its file by entry bits [2:1]
+#   in place of [2:0], so it lands in file e[2:1] of the lane.
+# rf_access_load_or: the access write register of a lane loads in every
+#   cycle in which st_addr names that lane, with or without a write request.
+RF_BENCH_FAULTS := rf_write_select_bits rf_access_load_or
+RF_SHOWN_rf_write_select_bits := "top_workload:tile of block" \
+  "ctn_slice_rf_tb_lanes:write clock of file 2 rose with no write of the file"
+RF_SHOWN_rf_access_load_or    := "top_workload:tile of block" \
+  "ctn_slice_rf_tb_files:write clock of file 7 rose with no write of the file"
+
+# $(call rf_bench_fault,FAULT): the benches on a patched copy, judged
+define rf_bench_fault
+	@rm -rf $(RF_BENCH_DIR)/$(1) && mkdir -p $(RF_BENCH_DIR)/$(1)
+	@cp -r $(RF_SRC) $(RF_BENCH_DIR)/$(1)/src
+	patch -s -p1 -d $(RF_BENCH_DIR)/$(1)/src < tests/cases/$(1).patch
+	@! cmp -s $(RF_SRC)/rtl/stat_banks.sv $(RF_BENCH_DIR)/$(1)/src/rtl/stat_banks.sv \
+	  || { echo "tests/cases/$(1).patch changed nothing"; exit 1; }
+	$(call rf_bench_set,$(RF_BENCH_DIR)/$(1)/src,$(RF_BENCH_DIR)/$(1)/runs)
+	$(PYTHON) rf/bench_set.py judge $(RF_BENCH_DIR)/$(1)/runs --shown $(RF_SHOWN_$(1))
+endef
+
+# The judge of the faults is run on the sources' passing runs too, where it
+# must fail. The bench runs on a firing assertion with the simulator's exit
+# code dropped must fail as well (the first top run is enough).
+.PHONY: rf-bench-faults
+rf-bench-faults: rf-bench $(addprefix tests/cases/,$(addsuffix .patch,$(RF_BENCH_FAULTS))) tests/cases/sim_report_fire.sv
+	$(call rf_bench_fault,rf_write_select_bits)
+	$(call rf_bench_fault,rf_access_load_or)
+	! $(PYTHON) rf/bench_set.py judge $(RF_BENCH_DIR)/sources --shown $(RF_SHOWN_rf_write_select_bits)
+	! $(PYTHON) rf/bench_set.py judge $(RF_BENCH_DIR)/sources --shown $(RF_SHOWN_rf_access_load_or)
+	@rm -rf $(RF_BENCH_DIR)/report && mkdir -p $(RF_BENCH_DIR)/report
+	@head -n 1 $(RF_BENCH_DIR)/sources/runs.txt > $(RF_BENCH_DIR)/report/runs.txt
+	@$(MAKE) --no-print-directory rf-bench-report-run $(RF_REPORT_ARGS)
+	test "$$(cat $(RF_BENCH_DIR)/report/$$(cut -d' ' -f1 $(RF_BENCH_DIR)/report/runs.txt).log.status)" = 1
+	! $(PYTHON) rf/bench_set.py judge $(RF_BENCH_DIR)/report --pass
+	@echo "the benches failed on each write-path fault, with the named runs' messages, and on a firing assertion"
+
+.PHONY: rf-bench-report-run
+rf-bench-report-run:
+	$(call rf_set_runs,$(RF_BENCH_DIR)/report,$(RF_BENCH_PERIOD))
+
+# ----------------------------------------------------------------------------
 # Failure reports of the simulator
 # ----------------------------------------------------------------------------
 # The slice bench's runs on RTL and on the netlist must fail on a failed

@@ -232,10 +232,11 @@ rf-rtl-equivalence: $(RF_RTL_PROOF)
 # CI
 # ----------------------------------------------------------------------------
 # The derivative's slice through placement with its floorplan check, its
-# constraints and taps before routing, and the lock and design groups of
-# both configurations.
+# constraints and taps before routing, the lock and design groups of both
+# configurations, and every run of its benches on its RTL with the benches'
+# faults (rf/bench.mk).
 .PHONY: ci-rf
-ci-rf: $(RF_SLICE_DIR)/reports/check_floorplan.txt rf-derive-check
+ci-rf: $(RF_SLICE_DIR)/reports/check_floorplan.txt rf-derive-check rf-bench-faults
 	@cat $(RF_SLICE_DIR)/reports/check_floorplan.txt
 	$(SIGNOFF) run signoff/ctn_slice_rf.toml --early $(RF_SLICE_DIR)/8_detail_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_ROOT)/signoff/ci_ctn_slice_rf_early
