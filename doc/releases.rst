@@ -554,6 +554,19 @@ The items below hold for release 1.0. The zero code of the late change
   one survivor, a read decode bit of one slice's file, is of the same kind
   and has no bench of its own at the top.
 
+* CI runs every run of the derivative's benches on its RTL (``make
+  rf-bench``: the top bench's 12 runs and the slice's 7 extra bench runs,
+  all passing) and ``make rf-bench-faults``, which runs them again on two
+  one-line faults of ``stat_banks.sv`` (record "Register-file derivative:
+  runs", section 9). A lane write-back that picks its file by entry bits
+  [2:1] fails 13 of the 19 runs, and an access write register that loads
+  whenever ``st_addr`` names its lane fails all 19; each fails the top
+  bench's workload run at the tile port of ``tobago_ctn`` and the
+  register-file bench at a file's write clock. The first fault passes six
+  runs that make no lane write-back: ``stats``, ``access``, ``reset``,
+  ``files`` and ``back_to_back`` take no lane sample, and ``clears`` sets
+  every sample to clip, and a clipped sample writes nothing back.
+
 * The planned row of 3.736 um gaps and 1.468 um joins did not route (2,216
   markers at six macros' pins, record "Register-file derivative: runs",
   section 1). The derivative's row has 4.06 um gaps and 0.82 um joins on a
@@ -655,6 +668,12 @@ The items below hold for release 1.0. The zero code of the late change
 * The macro clock watch's netlist, ungated, fault and case runs share the
   status line of its RTL form, and only the RTL form was run with the bad
   input.
+* CI runs the benches on the RTL of the closed design (sign-off's bench
+  and mutant groups), of release 1.3 (``make rf-bench``) and of release
+  1.5 (``make lp-bench``). The RTL lines that only release 1.0 after the
+  late change, release 1.2 (``speed/rtl.patch``) or release 1.4
+  (``metal/rtl.patch``) carry are benched in those releases' sign-off runs
+  and own targets, not in CI, so a one-line fault in them can pass CI.
 * ``make signoff`` of commit c122b32 from a clean checkout gave SIGNOFF
   PASS at all fourteen configurations, every own check passed and every
   layout file was identical to the recorded runs', in 203 minutes (record
@@ -740,6 +759,9 @@ Command                          Result
 ``make rf-faults``               the derivative's floorplan checks on faulty inputs
 ``make rf-r1-fault``             the read-meets-write assertion on a faulty RTL
 ``make rf-read-enable-fault``    the bench's read clock check on a stuck read enable
+``make rf-bench``                every run of the top and slice benches on the
+                                 derivative's RTL
+``make rf-bench-faults``         those runs on two faults of the statistics write paths
 ``make rf-handoff``              hand-off set of the derivative
 ``make signoff-rf``              the derivative to sign-off and its own checks
 ``make metal``                   the statistics hold on release 1.0's routed databases

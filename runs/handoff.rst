@@ -36,6 +36,8 @@ Register-file slice bench, RTL    ``rf-r1-fault``,                    ``rf-sim-r
                                   ``rf-write-enable-fault``
 Register-file slice bench,        ``rf-clock-watch-netlist``          ``rf-sim-report-faults``
 netlist
+Register-file top and slice       ``rf-bench``, ``ci-rf``             ``rf-bench-faults``
+benches, RTL
 Power recovery's benches          ``lp-bench``, ``ci-lp``             ``lp-sim-report-faults``
 Macro clock watch                 ``lp-clock-watch-rtl``,             ``lp-sim-report-faults``
                                   ``-netlist``, ``-ungated``,         (RTL form)

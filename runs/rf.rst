@@ -342,3 +342,57 @@ lanes          12,395      4,925        2,874
 The ``lanes`` run's 2,874 write-backs are its 4,200 lane samples less the
 1,326 clipped. The mutant run above, repeated with both checks, again
 caught 29 of 30 and 20 of 20, with the same lane stage gate surviving.
+
+9. Benches on the RTL in CI, and faults of the write paths
+===========================================================
+
+CI (``make ci``, target ``ci-rf``) runs ``make rf-bench-faults``, which
+first runs ``make rf-bench``: every run of the top bench (the 12 runs of
+the derivative's ``design.json``) and of the slice's two extra benches (the
+4 runs of the locked slice bench and the 3 of ``tb/ctn_slice_rf_tb.sv``, as
+the slice's sign-off configuration lists them) on the derivative's sources,
+in the four-state simulator with the RTL's assertions. Each run passes only
+with status 0, no BENCH FAIL and BENCH PASS as its last line of its own
+(``rf/bench_set.py``). All 19 runs passed.
+
+The same 19 runs are then made on two copies of the sources, each with one
+line of ``stat_banks.sv`` changed by a patch of ``tests/cases``, and each
+copy must fail two named runs with a message of the bench's own, not only
+an assertion of the RTL. The judge of the faults is also run on the
+sources' passing logs, where it must fail, and one top run is made with a
+firing assertion and the simulator's exit code dropped, where the run's
+status must be 1.
+
+==========================  ==========================  =============  ==========================================
+Patch                       Line                        Runs failed    Named runs and first message
+==========================  ==========================  =============  ==========================================
+``rf_write_select_bits``    182: ``write_hit`` compares 13 of 19       ``top_workload``: tile of block 0 beam 0
+                            entry bits [2:1] with the                  word 0 at cycle 216,185;
+                            file's select                              ``ctn_slice_rf_tb_lanes``: write clock of
+                                                                       file 2 rose with no write of the file, at
+                                                                       cycle 4,139
+``rf_access_load_or``       133: ``st_load`` is         19 of 19       ``top_workload``: tile of block 0 beam 0
+                            (accept and write) or                      word 0 at cycle 216,185 (unknown code
+                            (``st_addr`` names the                     bits); ``ctn_slice_rf_tb_files``: write
+                            lane)                                      clock of file 7 rose with no write of
+                                                                       the file, at cycle 12
+==========================  ==========================  =============  ==========================================
+
+Both faults show at the ports of ``tobago_ctn``: the workload run compares
+every tile word with the model, and a wrong or unknown code fails it. The
+first fault sends a lane's write-back of entry e to file e[2:1] of the lane,
+so the entries of the other files keep their old statistics and some are
+overwritten. It passes the six runs that make no lane write-back:
+``top_stats``, ``ctn_slice_tb_access``, ``ctn_slice_tb_reset``,
+``ctn_slice_rf_tb_files`` and ``ctn_slice_rf_tb_back_to_back`` take no lane
+sample, and ``top_clears`` sets every sample to clip, and a clipped sample
+writes nothing back. The second fault loads a lane's access write register
+in every cycle, so that its write port takes the access row and word in
+place of the lane's write-backs. The RTL's assertions fire as well in the
+16 runs of the top bench and the locked slice bench: the read-meets-write
+check in 15 of them, and the check that an access write never meets a lane
+write-back in 12. The register-file bench's three runs stop at cycle 12 on
+its write clock check before either fires.
+
+The figures above are from ``make rf-bench-faults`` at commit 3815842,
+which took about 2.6 minutes with 4 threads a run, one run at a time.
