@@ -669,11 +669,14 @@ The items below hold for release 1.0. The zero code of the late change
   status line of its RTL form, and only the RTL form was run with the bad
   input.
 * CI runs the benches on the RTL of the closed design (sign-off's bench
-  and mutant groups), of release 1.3 (``make rf-bench``) and of release
-  1.5 (``make lp-bench``). The RTL lines that only release 1.0 after the
-  late change, release 1.2 (``speed/rtl.patch``) or release 1.4
-  (``metal/rtl.patch``) carry are benched in those releases' sign-off runs
-  and own targets, not in CI, so a one-line fault in them can pass CI.
+  and mutant groups), of release 1.3 (``make rf-bench``), of release 1.4
+  (sign-off's bench group of ``tobago_ctn_metal``, the top bench only) and
+  of release 1.5 (``make lp-bench``). Releases 1.3 to 1.5 are built on the
+  late change's sources, and release 1.5 on release 1.4's patch as well,
+  so the late change's lines are benched in CI where those releases keep
+  them. The speed grade's own RTL lines (``speed/rtl.patch``, release 1.2)
+  are benched in its sign-off runs, not in CI, so a one-line fault in them
+  can pass CI.
 * ``make signoff`` of commit c122b32 from a clean checkout gave SIGNOFF
   PASS at all fourteen configurations, every own check passed and every
   layout file was identical to the recorded runs', in 203 minutes (record
